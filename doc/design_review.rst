@@ -1,0 +1,151 @@
+Design review
+=============
+
+Before design work started, the plan was reviewed by reviewers who had no part in it and who had only the requirements
+and the plan. They reported a fault only when a concrete failing case showed it, and later changes to the architecture
+went through the same review (R5-1 and R5-2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 22 8 22 25 12
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run that covers it
+     - State today
+   * - DR-1 Probe latency miscounted
+     - The fourth key of a beat taken at edge 0 reached the output register at edge 9 and left at edge 10. The two
+       crossing stages then made L = 12, over the limit of 11.
+     - Serious
+     - L is counted from handshake to handshake, and key 0 takes its directory address straight from the hash logic. L =
+       6 + k, at most 9, with two spare stages. A third crossing register removes the row register.
+     - The workload run's ``probe_latency_cycles`` on RTL and on both revisions' final netlists, and a directed run with
+       full probe beats right after the second build pass.
+     - not yet run
+   * - DR-2 Registered port handshakes
+     - Seen only through a port flop, a one-cycle drop of ``m_axis_tready`` let the next result overwrite an unsent one,
+       and waiting for the flop halved the rate. ``s_axis_tready`` could not see ``s_axis_tlast``, so the first probe
+       beat was taken right after the second pass and waited through DRAIN, giving L of about 15.
+     - Serious
+     - Handshake inputs may reach their own interface's handshake flops through a few gates. ``m_axis`` has a two-entry
+       output stage, and ``s_axis_tready`` falls right after the last beat of a pass.
+     - A run with random one-cycle drops of ``m_axis_tready`` that checks each result exactly once and full rate while
+       ready is high, and the directed run of DR-1.
+     - not yet run
+   * - DR-3 Result queue reserved per key
+     - With ``m_axis_tready`` low, issue took all Q credits. The first key matched two build tuples, and select wrote
+       Q + 1 beats into Q entries, losing one.
+     - Serious
+     - Each further beat of a key, a second match or a further fetch, takes its own credit at select and holds the
+       compare stage and the keys behind it.
+     - A run with duplicate build keys and long buckets under long gaps of ``m_axis_tready``, with the scoreboard
+       checking each match exactly once.
+     - not yet run
+   * - DR-4 Too few scan chains
+     - 39 ``clk`` chains held 19,500 flip-flops, while ``WQ_DEPTH`` at 6 needs 19,200 to 21,100. The chains were over
+       500 flip-flops or too full to balance, and the south pins cannot change after revision A.
+     - Serious
+     - 50 chains, 49 on ``clk`` and 1 on ``pclk`` (``scan_in[49:0]``, ``scan_out[49:0]``).
+     - The chain-length check in CI, and the scan shift simulation through each chain on both revisions.
+     - not yet run
+   * - DR-5 Revision B does not hold the floorplan
+     - One column of four count memories is 134.4 um tall in revision B's 135 um, leaving 0.6 um for both core margins.
+       At depth 6 the 115 x 135 um bank field holds 7,100 to 7,500 um2 of queue cells in 9,907 um2 of free area, 72 to
+       76% before the clock tree and repair.
+     - Serious
+     - The count memories stand in two staggered columns, each centred on its lane band. The bank field's width is set
+       from the queue area at the chosen depth for a local density below 70% in revision B, and the field may grow west.
+     - Revision B's placement run, with its density map and congestion report in a run record.
+     - not yet run
+   * - DR-6 45% and 55% on one definition
+     - (9,000 + 7,444) / (240 x 150) = 45.7% in revision A gives 16,444 / (240 x 135) = 50.8% in revision B, not 55%. A
+       CI check at one stage fails one of the revisions.
+     - Serious
+     - The 45% is taken on the synthesized netlist, as ``CORE_UTILIZATION`` takes it. Scan flops and taps add about 4
+       points at placement, which gives about 55% in revision B. The floorplan script reports synthesis, placement and
+       route figures for both revisions.
+     - The floorplan check in CI on the synthesized netlist with a stated tolerance, and the placed figures in the run
+       records.
+     - not yet run
+   * - DR-7 One feed point a bump uses the whole IR budget
+     - 50 to 55 mW over 0.036 mm2 puts about 6 to 8 mA on a bump. Scaled from a measured grid (2.7% at 5.7 mA a
+       bump), one feed point a bump gives 3.0 to 3.7% against the limit of 3%, and a sparse M7 makes it worse. This is
+       an estimate.
+     - Serious
+     - Each 16 um pad feeds all M9 straps of its rail under it. A regular M7 mesh and wide M8 and M9 straps carry the
+       current. The grid script fixes pitches and widths.
+     - Sign-off's ``ir`` check on both revisions, with the drop of each rail in a run record.
+     - not yet run
+   * - DR-8 Second-pass check misses a changed bucket mix
+     - Lane 0 carries buckets {10, 12} in the first pass and {11, 11} in the second, with equal count and equal bucket
+       sum. Its tuples overwrite lane 1's slot in bucket 11 and the first slot of bucket 12, with no error.
+     - Serious
+     - The check compares each lane's tuple count and key sum modulo 2^32. On a mismatch ``ERROR`` is raised and the
+       probe side is dropped. The key sum was later replaced by a CRC-32 (R5-2).
+     - A run with exactly this case, expecting ``ERROR`` and no result beat but the closing beat.
+     - not yet run
+   * - DR-9 H3 write between a beat's acceptance and its hash
+     - In IDLE with ``CTRL.ENABLE`` still 1, an H3 write reached the registers in the cycle the first beat was taken.
+       The matrix changed after that beat was hashed, so the two passes put it in different buckets.
+     - Serious
+     - H3 writes are taken only while ``CTRL.ENABLE`` is 0 (INIT included), and others end with ``PSLVERR``. The rule
+       was later narrowed to INIT and IDLE (R5-1).
+     - A run writing H3 with ``CTRL.ENABLE`` at 1 (``PSLVERR``, matrix unchanged) and during INIT (taken).
+     - not yet run
+   * - DR-10 Handshakes at the edges of a reset
+     - ``rst_n`` falls 0.3 ns after edge n with a beat offered. A synchronously cleared ``s_axis_tready`` is still 1 at
+       edge n+1, so a core in reset takes the beat, and ``pready`` behaves the same way. After ``presetn`` rises, an
+       access that starts at the next edge is already in its access phase, and a completer waiting for a setup phase
+       hangs.
+     - Serious
+     - The synchronized reset clears ``s_axis_tready``, ``m_axis_tvalid`` and ``pready`` through asynchronous reset
+       pins. The completer starts on ``psel`` and ``penable``.
+     - Runs that reset each domain alone in mid-traffic, and an access on each port in the first cycle after each reset
+       ends.
+     - not yet run
+   * - DR-11 Read during write of the count memory
+     - Buckets 4 and 5 share a count word and are not forwarded, so the result of a read next to a masked write of the
+       same word must be defined.
+     - Minor
+     - The memory model returns the stored word, old data inside the mask and stored data outside it. The forwarding
+       depth of the bump unit follows from the edge of its write.
+     - A run with buckets 4, 5, 4, 5 back to back in one lane.
+     - not yet run
+   * - DR-12 Control outputs unknown after reset
+     - ``m_axis_tlast``, ``m_axis_tkeep`` and ``pslverr`` came from data-path registers without reset.
+     - Minor
+     - They reset.
+     - The four-state simulation after reset.
+     - not yet run
+   * - DR-13 Unread inputs
+     - ``pstrb`` and 28 of the 32 ``s_axis_tkeep`` bits were read by nothing, which sign-off's structure check rejects.
+     - Minor
+     - ``pstrb`` gives byte enables. A lane needs all eight of its ``tkeep`` bits, and a partly set group is an error
+       cause.
+     - A run with a partly set ``tkeep`` group and a write with partial strobes.
+     - not yet run
+   * - DR-14 Clock and APB pins over the banks
+     - The middles of the south and north edges lay under the first bank of each row.
+     - Minor
+     - ``clk`` and the APB pins sit at x about 75, over the center region.
+     - The pin-side check in CI.
+     - not yet run
+   * - R5-1 H3 rewritten mid-partition after ENABLE is cleared
+     - Software clears ``CTRL.ENABLE`` during PROBE, which does not stop the partition, and then writes an H3 column.
+       The write is taken, the keys hashed after it look in other buckets, and their matches are lost with no error.
+     - Serious
+     - H3 writes are taken only while ``CTRL.ENABLE`` is 0 and the phase is INIT or IDLE. Any other H3 write ends with
+       ``PSLVERR`` and changes nothing.
+     - A run that clears ``CTRL.ENABLE`` in mid-partition and writes H3 in each later phase (``PSLVERR``, results
+       unchanged), and the same write in IDLE (taken).
+     - not yet run
+   * - R5-2 Key sum misses a changed key mix
+     - A lane carries keys {13, 10, 12} in the first pass and {13, 11, 11} in the second, with equal count (3) and equal
+       key sum (35). The second pass writes more tuples into the bucket of key 11 than the first counted, and they
+       overwrite a neighbour's slots with no error.
+     - Serious
+     - The check compares each lane's tuple count and a CRC-32 of its valid keys in arrival order.
+     - A run with exactly this case, expecting ``ERROR`` with cause MISMATCH and no result beat but the closing beat.
+     - not yet run
