@@ -19,8 +19,8 @@ went through the same review (R5-1 and R5-2).
      - The fourth key of a beat taken at edge 0 reached the output register at edge 9 and left at edge 10. The two
        crossing stages then made L = 12, over the limit of 11.
      - Serious
-     - L is counted from handshake to handshake, and key 0 takes its directory address straight from the hash logic. L =
-       6 + k, at most 9, with two spare stages. A third crossing register removes the row register.
+     - L is counted from handshake to handshake, and key 0 takes its directory address straight from the hash logic. This
+       gives 6 + k with two spare stages. The outward crossing register now takes one, so L = 7 + k, at most 10.
      - The workload run's ``probe_latency_cycles`` on RTL and on both revisions' final netlists, and a directed run with
        full probe beats right after the second build pass.
      - not yet run

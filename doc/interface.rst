@@ -252,7 +252,7 @@ one match per key.
 
 Probe latency L is counted from the rising edge that transfers a probe beat at ``s_axis`` to the rising edge that
 transfers the first match of one of its keys at ``m_axis``, with ``m_axis_tready`` held high. L is at most 11 cycles for
-every key, and the design gives 6 + k for the key in the k-th valid lane of the beat (k = 0 to 3). A second match of a
+every key, and the design gives 7 + k for the key in the k-th valid lane of the beat (k = 0 to 3). A second match of a
 key, a bucket of more than eight entries, or a low ``m_axis_tready`` delays the keys behind it but never drops or reorders
 a result.
 

@@ -277,26 +277,29 @@ key in the k-th valid lane of the beat (k = 0 to 3) the stages fall on these edg
    * - 2+k
      - row
      - The directory word is read and its bucket half selected. The eight bank rows and the candidate mask are computed
-       and registered in the bank tiles.
+       and registered in the probe unit, at the centre of the die.
    * - 3+k
+     - cross
+     - The rows, the mask and the key cross the macro field and are registered in the bank tiles.
+   * - 4+k
      - fetch
      - Each bank captures its row address.
-   * - 4+k
+   * - 5+k
      - compare
      - Each tile compares the stored key with the probe key and registers the hit and the build payload.
-   * - 5+k
+   * - 6+k
      - select
      - The matching payload is selected and loaded into the ``m_axis`` output stage, and ``m_axis_tvalid`` presents it.
-   * - 6+k
+   * - 7+k
      - transfer
      - The result is taken at ``m_axis``.
 
-This gives L = 6 + k, at most 9 for the fourth key, and two cycles to spare. The spare cycles are kept for register
-stages on the two crossings of the macro field (from the row logic out to the tiles, and from the compare registers back
-to select), where placement shows that they are needed. Both revisions ship from one netlist, so such a stage must be in
-the RTL before freeze. If a third crossing needs a register, the row register is removed and the row logic drives the
-bank addresses directly, about 0.55 ns at the slow corner (estimate). The bench reports the largest L of its workload
-run as ``probe_latency_cycles``.
+This gives L = 7 + k, at most 10 for the fourth key, and one cycle to spare. Two spare cycles are reserved for register stages
+on the two crossings of the macro field. The outward crossing, from the row logic to the tiles, uses one of them,
+because the row logic after the directory read leaves no time for a wire of about 100 um in the same cycle. The return
+crossing, from the compare registers to select, keeps the last spare cycle. Both revisions ship from one netlist, so such
+a stage must be in the RTL before freeze. The bench reports the largest L of its workload run as
+``probe_latency_cycles``.
 
 For a bucket at offset o, bank j reads row ``o[10:3] + (j < o[2:0])``. Its word is candidate ``i = (j - o[2:0]) mod 8``
 of the bucket, which is valid when i is less than the bucket's length.
@@ -326,8 +329,7 @@ it. A credit comes back when its beat is transferred at ``m_axis``, or at select
 match. In this way select cannot write more beats than the egress unit can hold, even while ``m_axis_tready`` stays low.
 
 To keep one key per cycle while ``m_axis_tready`` is high, the egress unit must hold at least as many beats as keys can
-be between issue and transfer. That is six at L = 6 + k, plus one for each spare stage in use and one for each register
-on the credit return.
+be between issue and transfer. That is seven at L = 7 + k, plus one for each further register on the credit return.
 
 Clocks and modes
 ----------------
