@@ -244,10 +244,12 @@ Write queues and bank write arbiter
 
 Each bank tile holds four write queues, one for each lane, of ``WQ_DEPTH`` entries. An entry is 72 bits, the 64-bit
 tuple and its 8-bit row. A tuple arriving on lane l is put into queue l of the tile named by its bank. Each cycle the
-tile writes one tuple into its bank from one of the non-empty queues, chosen by a round-robin arbiter, see the unit
-description, and returns the credit of that queue.
+tile writes one tuple into its bank from one of the non-empty queues and returns the credit of that queue.
 
-.. CITATION (bank write arbiter): reference title and section followed by hje_bank_tile, to be filled in with the RTL.
+The queue is chosen by a 4:1 matrix arbiter (Zhou et al., Design of Grouped and Mixed Parallel Arbiter for NoC,
+section 2.1). It keeps one priority bit for each of the six lane pairs. A requesting lane wins when it has priority over
+every other requesting lane, and the winner then loses priority against all three others. The arbiter is fair to the
+four lanes and needs only the requests of the same cycle, so the write decision and the dequeue fit in one cycle.
 
 Two queues cannot hold the same address, because each address comes from a distinct pointer value. The order in which
 tuples of one bucket reach the bank is free, because a probe compares all candidates of the bucket. In PROBE the tiles
@@ -328,8 +330,12 @@ further fetch, takes its own credit at select, and while none is free select hol
 it. A credit comes back when its beat is transferred at ``m_axis``, or at select when a key or a fetch ends without a
 match. In this way select cannot write more beats than the egress unit can hold, even while ``m_axis_tready`` stays low.
 
-To keep one key per cycle while ``m_axis_tready`` is high, the egress unit must hold at least as many beats as keys can
-be between issue and transfer. That is seven at L = 7 + k, plus one for each further register on the credit return.
+To keep one key per cycle while ``m_axis_tready`` is high, the egress unit must hold at least as many beats as there
+are credits on their way round the loop from issue through transfer and the registered return. The bench's workload
+run measures this loop. It gives 0.72 keys per cycle with 8 credits, 0.87 with 9 and 1.0 with 10. The result queue
+holds 12 beats and the output stage 2, so there are 14 credits. The four beyond the loop absorb one-cycle drops of
+``m_axis_tready``. With a queue of 8 the bench's drops run, with a drop in about one cycle of four, saw gaps while ready
+was high, and with 12 it sees none.
 
 Clocks and modes
 ----------------
@@ -735,75 +741,45 @@ Sizing parameter WQ_DEPTH
 -------------------------
 
 ``WQ_DEPTH`` is the depth of each of the 32 write queues, from 2 to 6, planned at 4. The queues hold 32 x ``WQ_DEPTH`` x
-72 bits, so each step of depth adds 2,304 flip-flops and about 4,600 cells. The rest of the design is estimated at
-12,000 to 18,000 cells and 5,400 to 7,300 flip-flops.
+72 bits, so each step of depth adds 2,304 flip-flops. The depth is chosen at the first synthesis to come nearest 50,000
+cells among the depths that meet the scatter rate of 3 tuples per cycle on uniform keys.
+
+The table gives the synthesized netlist of the same RTL at three depths (ORFS synthesis at the SS corner, macros
+included in the cell count) and the scatter rate of the bench's workload run on it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 20 24 22 20
+   :widths: 14 18 18 22 28
 
    * - ``WQ_DEPTH``
-     - Queue flip-flops
-     - Cells (estimate)
-     - Flip-flops (estimate)
-     - Per ``clk`` chain (estimate)
+     - Cells
+     - Flip-flops
+     - Cell area (um2)
+     - Scatter (tuples/cycle)
    * - 2
-     - 4,608
-     - 21,200 to 27,200
-     - 10,000 to 11,900
-     - 243
+     - 51,854
+     - 16,322
+     - 15,560
+     - 2.86, under the 3.0 floor
    * - 3
-     - 6,912
-     - 25,800 to 31,800
-     - 12,300 to 14,200
-     - 290
+     - 55,676
+     - 18,690
+     - 16,404
+     - 3.84
    * - 4
-     - 9,216
-     - 30,400 to 36,400
-     - 14,600 to 16,500
-     - 337
-   * - 5
-     - 11,520
-     - 35,000 to 41,000
-     - 16,900 to 18,800
-     - 384
-   * - 6
-     - 13,824
-     - 39,600 to 45,600
-     - 19,200 to 21,100
-     - 431
+     - 62,311
+     - 21,122
+     - 17,555
+     - 4.00
 
-The cells are counted at the first synthesis, and ``WQ_DEPTH`` is then set within its range to come nearest 50,000
-cells. Note that by these estimates no depth reaches 50,000 cells. If the synthesized counts confirm this, the corrected
-planned size is recorded below with the figures.
-
-.. list-table:: Synthesized size and chosen depth
-   :header-rows: 1
-   :widths: 52 48
-
-   * - Figure
-     - Value
-   * - Cells at ``WQ_DEPTH`` 4, first synthesis
-     - not yet measured
-   * - Flip-flops at ``WQ_DEPTH`` 4, first synthesis
-     - not yet measured
-   * - Cell area at ``WQ_DEPTH`` 4 (um2), first synthesis
-     - not yet measured
-   * - Cells added per step of depth
-     - not yet measured
-   * - Chosen ``WQ_DEPTH``
-     - not yet measured
-   * - Cells at the chosen depth
-     - not yet measured
-   * - Corrected planned size
-     - not yet measured
-   * - Bank field width at the chosen depth (um)
-     - not yet measured
+``WQ_DEPTH`` is set to 3. Depth 2 would come nearer 50,000 cells but misses the scatter rate, because with two entries
+a queue's credit does not return before the scatter unit wants to send again to the same queue. The planned size is
+therefore corrected to about 56,000 cells. At depth 3 the 49 ``clk`` chains hold about 370 flip-flops each.
 
 Changes from the plan
 ---------------------
 
-Two rules were changed after the first review, and both changes went through the same review. They are listed as R5-1
+A second review of the plan found two more faults, and two rules were changed to remove them. They are listed as R5-1
 and R5-2 in :doc:`design_review`.
 
 H3 write rule (R5-1)

@@ -1,0 +1,104 @@
+Integration notes
+=================
+
+Salinas-HJE is delivered as a hard block for the accelerator's top level, which places 16 copies behind the
+decompress-and-filter stages. This page tells you what the block needs from the chip around it and what you can rely
+on at its boundary. The behaviour at the ports is given in :doc:`interface` and the floorplan in
+:doc:`specification`.
+
+Views
+-----
+
+The block is built flat from its own checkout with OpenROAD-flow-scripts and the ASAP7 platform. The flow runs today
+through detailed placement (``make place``). The clock tree, routing, GDS and the hand-off views (GDS, LEF, Liberty,
+netlist, SPEF and SDC for each mode) come with the first full pass and are not yet built. Until then you can plan with
+the outline, pins and budgets below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Revision A
+   * - Die
+     - 245.808 x 153.630 um (1.600:1), long side west to east
+   * - Core margin
+     - 2.16 um on each side
+   * - Macros inside
+     - 9 ``fakeram_256x64`` and 4 ``fakeregfile_128x64``
+   * - Signal layers
+     - M1 to M7. Pins are on M4 (west, east) and M5 (north, south)
+   * - Power
+     - VDD and VSS straps on M8 and M9. M9 is the block's power pin layer
+
+The die is sized at synthesis, so it is fixed when the RTL freezes. The figures above are those of run A1 (see the
+runs table).
+
+Clocks and resets
+-----------------
+
+Drive ``clk`` at 1.0 GHz and ``pclk`` at 100 MHz from unrelated sources. The block times ``clk`` from its own pin, so
+the chip's clock tree must bring ``clk`` to the south pin at x about 77 um with the latency you plan for the
+neighbouring blocks. The port budgets below count from the mean clock arrival at the block's port registers, not from
+the pin.
+
+``rst_n`` and ``presetn`` may be asserted and released at any time relative to either clock. Each reaches only its own
+two-flop synchronizer. A reset of one domain alone is allowed in mid-traffic, as described in :doc:`interface`.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 30 28
+
+   * - Ports
+     - Edge
+     - Time outside the block
+     - Load the block drives
+   * - ``s_axis_*``
+     - west
+     - 0.4 ns, both directions
+     - 4 fF
+   * - ``m_axis_*``
+     - east
+     - 0.5 ns, both directions
+     - 10 fF
+   * - APB4 and ``irq``
+     - north
+     - 5 ns, both directions
+     - 4 fF
+
+Every output leaves a flip-flop and every input is captured at the port, except the handshake inputs
+``s_axis_tvalid``, ``s_axis_tlast`` and ``m_axis_tready``, which also pass a few gates to their own interface's
+handshake flip-flops. Drive each input with the strength of ``BUFx2_ASAP7_75t_R`` or more.
+
+Pins
+----
+
+West and east pins lie in the lower 85% of their edges, in lane order with lane 0 southmost. The APB pins and ``irq``
+are centred on the north edge at x about 77 um. The clocks, resets, ``scan_en`` and the 50 scan chains are on the
+south edge. For the next stepping, revision B keeps the west, east and south pins where they are, and the APB pins
+follow the lowered north edge at the same x positions.
+
+Scan
+----
+
+The block has 50 chains. Chains 0 to 48 shift on ``clk`` and chain 49 on ``pclk``, at 100 MHz in the ``shift`` mode
+(``scan_en`` at 1). Each chain holds at most 500 flip-flops and inverts once per flip-flop. Hold ``scan_en`` at 0 in
+functional mode.
+
+Power
+-----
+
+The block expects the chip's bumps of 16 um on a 40 um grid, alternating VDD and VSS, to land on its M9 straps. It
+draws about 50 to 55 mW at the workload (estimate, with the macros at 3.0 and 2.0 mW). The static drop inside the block
+is limited to 3% of the supply on each rail. The whole 3% is the block's own, so the chip's grid above M9 needs its own
+budget.
+
+What is not yet known
+---------------------
+
+The clock insertion delay, the hold figures at FF, the IR drop, the hand-off views and the final utilization are
+measured in the first full pass. Timing through the macros rests on their typical-only Liberty, derated by 10%, so
+every figure that includes them is an estimate.
