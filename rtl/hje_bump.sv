@@ -132,11 +132,9 @@ module hje_bump (
     previous_value_q <= write_value_q;
   end
 
-  // Mask the field of the write stage
-  always_comb begin
-    field_mask = '0;
-    field_mask[16*write_bucket_q[1:0] +: 16] = 16'hFFFF;
-  end
+  // Mask the field of the write stage with a shift. A part-select here comes out of Yosys as a select with a
+  // negative offset, which Verilator evaluates as offset zero and so masks the wrong field.
+  assign field_mask = 64'hFFFF << {write_bucket_q[1:0], 4'd0};
 
   // Share the memory with prefix and clear
   assign memory_read          = build_valid | count_read;

@@ -226,11 +226,9 @@ module hje_prefix (
     end
   end
 
-  // Mask the field of the bucket being written
-  always_comb begin
-    field_mask = '0;
-    field_mask[16*write_bucket_q[1:0] +: 16] = 16'hFFFF;
-  end
+  // Mask the field of the bucket being written with a shift. A part-select here comes out of Yosys as a select with a
+  // negative offset, which Verilator evaluates as offset zero and so masks the wrong field.
+  assign field_mask = 64'hFFFF << {write_bucket_q[1:0], 4'd0};
 
   // Drive the count memories from the clear or the write stage
   assign count_read          = read_busy_q;
