@@ -249,52 +249,104 @@ def neighbour_partition(rng):
     return model.Partition(beats, pack(probe))
 
 
-def one_bank_partition(rng):
+def one_bank_partition(rng, columns=IDENTITY, first_bank=0):
     # Give each lane eight buckets of eight tuples and visit them in turn
     used = set()
-    buckets = rng.sample(range(model.BUCKETS), 32)
+    buckets = rng.sample(range(1 if first_bank else 0, model.BUCKETS), 32)
     lanes = []
     for lane in range(model.LANES):
         own = buckets[8 * lane:8 * lane + 8]
-        tuples = [[(key_in_bucket(rng, IDENTITY, bucket, used), rng.getrandbits(32)) for _ in range(8)]
+        tuples = [[(key_in_bucket(rng, columns, bucket, used), rng.getrandbits(32)) for _ in range(8)]
                   for bucket in own]
         lanes.append([tuples[row % 8][row // 8] for row in range(64)])
     beats = [model.Beat([lanes[lane][row] for lane in range(model.LANES)]) for row in range(64)]
-    beats[-1].last = True
     keys = [key for lane in lanes for key, _ in lane]
+
+    # Move every bucket up to start on the first bank with tuples of bucket 0 sent last
+    if first_bank:
+        lead = [(key_in_bucket(rng, columns, 0, used), rng.getrandbits(32)) for _ in range(first_bank)]
+        beats += pack(lead)
+        keys += [key for key, _ in lead]
+    else:
+        beats[-1].last = True
     rng.shuffle(keys)
     probe = [(key, rng.getrandbits(32)) for key in keys]
     partition = model.Partition(beats, pack(probe))
-    check_one_bank(partition)
+    check_one_bank(partition, columns, first_bank)
     return partition
 
 
-def check_one_bank(partition):
+def check_one_bank(partition, columns, first_bank):
     # Confirm that the four lanes of eight beats in a row meet on one bank
-    counts = model.scan_build_pass(partition.build, IDENTITY)[0]
-    offsets = model.radix_layout(IDENTITY, partition, counts)[1]
+    for index, beat_banks in enumerate(pass_banks(partition, columns)[:64]):
+        if set(beat_banks.values()) != {(index // 8 + first_bank) % model.BANKS}:
+            raise AssertionError("one-bank case beat %d meets banks %s" % (index, beat_banks))
+
+
+def pass_banks(partition, columns):
+    # Give the bank of every pass-2 tuple by beat and lane
+    counts = model.scan_build_pass(partition.build, columns)[0]
+    offsets = model.radix_layout(columns, partition, counts)[1]
     pointers = {}
     banks = []
     for beat in partition.build:
-        beat_banks = set()
+        beat_banks = {}
         for lane, (key, _) in beat.valid_tuples():
-            bucket = model.h3_bucket(key, IDENTITY)
+            bucket = model.h3_bucket(key, columns)
             start = offsets[bucket] + sum(counts[other][bucket] for other in range(lane))
             address = pointers.get((lane, bucket), start)
             pointers[(lane, bucket)] = address + 1
-            beat_banks.add(address % model.BANKS)
-        if len(beat_banks) != 1:
-            raise AssertionError("one-bank case spreads a beat over banks %s" % sorted(beat_banks))
-        banks.append(beat_banks.pop())
-    if banks != [row // 8 for row in range(64)]:
-        raise AssertionError("one-bank case does not stay on a bank for eight beats")
+            beat_banks[lane] = address % model.BANKS
+        banks.append(beat_banks)
+    return banks
+
+
+def hot_lane_partition(rng):
+    # Let each lane in turn stay on one bank for eight beats while the other lanes step through the banks
+    used = set()
+    buckets = rng.sample(range(model.BUCKETS), 32 * model.LANES)
+    beats = []
+    for hot in range(model.LANES):
+        lanes = []
+        for lane in range(model.LANES):
+            own = buckets[32 * hot + 8 * lane:32 * hot + 8 * lane + 8]
+            tuples = [[(key_in_bucket(rng, IDENTITY, bucket, used), rng.getrandbits(32)) for _ in range(8)]
+                      for bucket in own]
+            if lane == hot:
+                lanes.append([tuples[row % 8][row // 8] for row in range(64)])
+            else:
+                lanes.append([tuples[row // 8][row % 8] for row in range(64)])
+        beats += [model.Beat([lanes[lane][row] for lane in range(model.LANES)]) for row in range(64)]
+    beats[-1].last = True
+    keys = [key for beat in beats for key, _ in beat.tuples]
+    rng.shuffle(keys)
+    partition = model.Partition(beats, pack([(key, rng.getrandbits(32)) for key in keys]))
+
+    # Confirm the bank of every lane in every beat
+    for index, beat_banks in enumerate(pass_banks(partition, IDENTITY)):
+        hot, row = divmod(index, 64)
+        wanted = {lane: row // 8 if lane == hot else row % 8 for lane in range(model.LANES)}
+        if beat_banks != wanted:
+            raise AssertionError("hot-lane case beat %d meets banks %s" % (index, beat_banks))
+    return partition
+
+
+def stale_partitions(rng):
+    # Store one key in each of the first 64 buckets, then keep three and probe all 64 over the old bank rows
+    used = set()
+    tuples = [(key_in_bucket(rng, IDENTITY, bucket, used), rng.getrandbits(32)) for bucket in range(64)]
+    first = model.Partition(pack(tuples), pack(every_key_once(rng, tuples)))
+    second = model.Partition(pack(tuples[:3]), pack(every_key_once(rng, tuples)))
+    return first, second
 
 
 def banks_case(rng):
     steps = [
         Step(neighbour_partition(rng), 0),
         Step(one_bank_partition(rng), PAUSE | STALL),
+        Step(hot_lane_partition(rng), PAUSE | STALL),
     ]
+    steps += [Step(partition, PAUSE) for partition in stale_partitions(rng)]
     return IDENTITY, steps
 
 
@@ -305,20 +357,23 @@ def small_partition(rng, columns, build_count, probe_count, hit_share=0.6):
     return model.Partition(pack(build), pack(probe_tuples(rng, keys, probe_count, used, hit_share)))
 
 
-def mismatch_partition(rng, first_keys, second_keys):
+def mismatch_partition(rng, first_keys, second_keys, lane_zero_only=False):
     # Change lane 0's keys in pass 2 and keep the other lanes
     used = set(first_keys) | set(second_keys)
     build = []
     second = []
     for index in range(len(first_keys)):
-        others = [(key_in_bucket(rng, IDENTITY, 11, used), rng.getrandbits(32))]
-        others += [(fresh_key(rng, used), rng.getrandbits(32)) for _ in range(2)]
+        others = []
+        if not lane_zero_only:
+            others = [(key_in_bucket(rng, IDENTITY, 11, used), rng.getrandbits(32))]
+            others += [(fresh_key(rng, used), rng.getrandbits(32)) for _ in range(2)]
         payload = rng.getrandbits(32)
         build.append(model.Beat([(first_keys[index], payload)] + others))
         second.append(model.Beat([(second_keys[index], payload)] + others))
     build[-1].last = True
     second[-1].last = True
-    keys = list(first_keys) + list(second_keys) + [key for beat in build for key, _ in beat.tuples[1:]]
+    keys = list(first_keys) + list(second_keys)
+    keys += [key for beat in build for lane, (key, _) in beat.valid_tuples() if lane > 0]
     probe = [(key, rng.getrandbits(32)) for key in keys]
     return model.Partition(build, pack(probe), second)
 
@@ -328,7 +383,12 @@ def errors_case(rng):
     steps = []
     steps.append(Step(mismatch_partition(rng, [10, 12], [11, 11]), 0))
     steps.append(Step(small_partition(rng, columns, 64, 32), PAUSE))
-    steps.append(Step(mismatch_partition(rng, [13, 10, 12], [13, 11, 11]), PAUSE))
+
+    # Keep lane 0's count and key sum equal so that only the CRC tells the passes apart
+    first_keys, second_keys = [13, 10, 12], [13, 11, 11]
+    if len(first_keys) != len(second_keys) or sum(first_keys) != sum(second_keys):
+        raise AssertionError("mismatch case differs in count or key sum")
+    steps.append(Step(mismatch_partition(rng, first_keys, second_keys, lane_zero_only=True), PAUSE))
 
     # Send one tuple past the capacity
     used = set()
@@ -378,7 +438,7 @@ def registers_case(rng):
 def core_reset_case(rng):
     columns = random_columns(rng)
     steps = [
-        Step(small_partition(rng, columns, 384, 64), 0),
+        Step(one_bank_partition(rng, columns, first_bank=7), 0),
         Step(small_partition(rng, columns, 128, 64), PAUSE),
         Step(small_partition(rng, columns, 256, 200, 1.0), PAUSE, READY_DROPS),
         Step(small_partition(rng, columns, 128, 64), PAUSE),

@@ -197,6 +197,10 @@ module hje_tb;
   int latency_failures;
   int rate_failures;
 
+  // Result port reset state
+  int core_reset_edges;
+  bit result_port_quiet;
+
   // APB monitor state
   int apb_reset_edges;
   bit pready_previous;
@@ -740,6 +744,24 @@ module hje_tb;
     end
   end
 
+  // Check that m_axis_tkeep and m_axis_tlast stay at their reset value of 0 until the first beat
+  always @(posedge clk) begin
+    if (m_axis_tvalid && rst_n) begin
+      result_port_quiet = 0;
+    end
+    if (checking && result_port_quiet && core_reset_edges > 0 && !m_axis_tvalid &&
+        (m_axis_tkeep !== 16'h0000 || m_axis_tlast !== 1'b0)) begin
+      fail($sformatf("m_axis_tkeep %h m_axis_tlast %b before the first beat after a core reset", m_axis_tkeep,
+                     m_axis_tlast));
+    end
+    if (!rst_n) begin
+      core_reset_edges++;
+      result_port_quiet = 1;
+    end else if (!result_port_quiet) begin
+      core_reset_edges = 0;
+    end
+  end
+
   // Watch the APB port
   always @(posedge pclk) begin
     if (checking) begin
@@ -1098,9 +1120,9 @@ module hje_tb;
     for (int partition = 0; partition < partition_count; partition++) begin
       if ((partition_flags[partition] & STALL) != 0) begin
         if (scatter_stalls[partition] == 0) begin
-          fail($sformatf("partition %0d: four lanes on one bank never stalled pass 2", partition));
+          fail($sformatf("partition %0d: pass 2 never stalled on a full write queue", partition));
         end else begin
-          note($sformatf("partition %0d: pass 2 stalled %0d cycles with four lanes on one bank", partition,
+          note($sformatf("partition %0d: pass 2 stalled %0d cycles on full write queues", partition,
                          scatter_stalls[partition]));
         end
       end
@@ -1184,6 +1206,9 @@ module hje_tb;
   // Reset the core alone in pass 2 and in the probe side
   task automatic run_core_reset();
     int held_beat;
+    logic [31:0] value;
+    bit error;
+    bit aborted;
 
     power_up();
     wait_idle();
@@ -1191,16 +1216,20 @@ module hje_tb;
     check_write("INT_ENABLE", INT_ENABLE, 32'h3, 4'hF, 0);
     set_enable(1);
 
-    // Reset in pass 2 right after a taken beat
+    // Reset in pass 2 while write queues are full, right after a taken beat
     source_limit = partition_end_beat[0];
-    while (pass_beats[0][2] < 30) begin
+    while (scatter_stalls[0] == 0 && source_index < pass_first_beat(0, 3)) begin
       @(posedge clk);
+    end
+    if (scatter_stalls[0] == 0) begin
+      fail("partition 0: pass 2 never stalled on a full write queue before the core reset");
     end
     do begin
       @(posedge clk);
       #(clk_period * 0.3);
     end while (!(s_axis_tvalid && s_axis_tready));
-    note("core reset in pass 2 with a beat offered and s_axis_tready high");
+    note($sformatf("core reset in pass 2 after %0d beats and a write-queue stall, beat offered, s_axis_tready high",
+                   pass_beats[0][2]));
     core_reset_begin(1);
     check_read("CTRL during core reset", CTRL, 0, 1);
     check_write("INT_ENABLE during core reset", INT_ENABLE, 32'h3, 4'hF, 1);
@@ -1222,6 +1251,35 @@ module hje_tb;
     set_enable(1);
     wait_closed(1);
     check_partition_registers(1, 1);
+
+    // Reset the core in IDLE while an APB read waits for the core
+    fork
+      apb_access(0, STATUS, 0, 0, 0, value, error, aborted);
+      begin
+        do begin
+          @(posedge pclk);
+        end while (!(psel && penable));
+        #(clk_period * 0.2);
+        rst_n = 0;
+        enable_shadow = 0;
+        int_enable_shadow = 0;
+        error_since_clear = 0;
+        note("core reset in IDLE with an APB read just started");
+      end
+    join
+    if (!error || aborted || value != 0) begin
+      fail($sformatf("APB read pending at core reset: %h PSLVERR %0d, expected 0 with PSLVERR", value, error));
+    end else begin
+      note("APB read pending at core reset ended with PSLVERR and 0");
+    end
+    @(posedge clk);
+    #(clk_period * 0.4);
+    rst_n = 1;
+    wait_idle();
+    check_reset_values();
+    check_matrix();
+    check_write("INT_ENABLE", INT_ENABLE, 32'h3, 4'hF, 0);
+    set_enable(1);
 
     // Reset in the probe side with a result waiting
     source_limit = partition_end_beat[2];
@@ -1364,6 +1422,7 @@ module hje_tb;
     bit aborted;
     realtime released;
     int held_beat;
+    int results_before;
 
     // Write H3 during INIT
     rst_n = 0;
@@ -1451,17 +1510,27 @@ module hje_tb;
     check_read("H3_COL5", H3_COL + 12'h14, first_columns[5], 0);
     check_irq(0);
 
-    // Clear ENABLE in the probe side and refuse H3 writes there
-    source_limit = partition_end_beat[0];
-    while (pass_beats[0][3] == 0) begin
-      @(posedge clk);
-    end
+    // Clear ENABLE in the probe side and refuse an H3 write there
+    source_limit = pass_first_beat(0, 3) + 16;
+    wait_source(source_limit);
     check_read("STATUS in the probe side", STATUS, PROBE, 0);
     set_enable(0);
-    check_write("H3_COL6 in PROBE with ENABLE 0", H3_COL + 12'h18, ~first_columns[6], 4'hF, 1);
+    check_write("H3_COL0 in PROBE with ENABLE 0", H3_COL, ~first_columns[0], 4'hF, 1);
     check_read("STATUS after the refused write", STATUS, PROBE, 0);
-    check_read("H3_COL6", H3_COL + 12'h18, first_columns[6], 0);
+    check_read("H3_COL0", H3_COL, first_columns[0], 0);
+    results_before = sink_results;
+    note($sformatf("partition 0: %0d result beats before the refused write, %0d probe beats to come", results_before,
+                   partition_end_beat[0] - source_index));
+
+    // Check that every match after the refused write arrives
+    source_limit = partition_end_beat[0];
     wait_closed(0);
+    if (partition_results[0] <= results_before) begin
+      fail("partition 0: no result beat after the refused H3 write");
+    end else begin
+      note($sformatf("partition 0: %0d result beats after the refused H3 write, every match arrived",
+                     partition_results[0] - results_before));
+    end
     check_partition_registers(0, 0);
 
     // Hold the next beat while ENABLE is 0
@@ -1502,7 +1571,12 @@ module hje_tb;
     check_read("STATUS in pass 1", STATUS, HIST, 0);
     source_limit = pass_first_beat(1, 2);
     wait_source(source_limit);
-    check_read("STATUS after pass 1", STATUS, PREFIX, 0);
+
+    // Refuse an H3 write between the build passes with ENABLE 0
+    set_enable(0);
+    check_write("H3_COL0 after pass 1 with ENABLE 0", H3_COL, ~columns[0], 4'hF, 1);
+    check_read("STATUS after the refused write", STATUS, PREFIX, 0);
+    check_read("H3_COL0", H3_COL, columns[0], 0);
     source_limit = pass_first_beat(1, 2) + 8;
     wait_source(source_limit);
     check_read("STATUS in pass 2", STATUS, SCATTER, 0);
@@ -1558,6 +1632,8 @@ module hje_tb;
     hold_closing = 0;
     latency_failures = 0;
     rate_failures = 0;
+    core_reset_edges = 0;
+    result_port_quiet = 0;
     apb_reset_edges = 0;
     pready_previous = 0;
     rst_n = 0;
