@@ -415,6 +415,10 @@ Each clock has its own reset, asserted asynchronously and released through a two
    * - Both
      - The engine starts as after power-up, with ``H3_COL`` unknown if power was just applied.
 
+During a reset of its domain each control output is 0. ``s_axis_tready``, ``m_axis_tvalid`` and ``pready`` clear at
+once, and ``m_axis_tlast``, ``m_axis_tkeep``, ``pslverr`` and ``irq`` at the first clock edge. They stay 0 until the
+logic behind them drives a beat or a response. ``m_axis_tdata`` and ``prdata`` have no reset.
+
 An access in the first cycle after a reset ends is handled normally. On ``s_axis`` it is not taken, because
 ``s_axis_tready`` stays low through INIT. On APB the transfer completes, with ``PSLVERR`` while the core is still in
 reset. ``m_axis_tvalid`` stays low until a result exists.
