@@ -16,6 +16,31 @@ sdc = ["constraints/func.sdc", "constraints/interface.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc", "constraints/interface.sdc"]
 
+# Scan ports, south, timed against their chain's clock in both modes
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+# Functional ports in the shift mode keep their functional delays, so that every output stays constrained
+[[timing.port]]
+name = ["s_axis_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["m_axis_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["paddr*", "psel", "penable", "pwrite", "pwdata*", "pstrb*", "prdata*", "pready", "pslverr", "irq"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 # The kit's model of the register file has other ports than its LEF
 [[macro]]
 name = "fakeregfile_128x64"
