@@ -1,0 +1,69 @@
+# Salinas-HJE
+
+Salinas-HJE is a hash-join engine for one build partition of up to 2,048 tuples, built flat in ASAP7 for a 1.0 GHz core
+clock. It takes the build side twice and then the probe side on a 256-bit AXI4-Stream, four tuples a beat, and sends one
+128-bit beat for each match. Software loads the H3 hash matrix and reads status over APB4. Inside are 12 units in
+SystemVerilog, 9 `fakeram_256x64` and 4 `fakeregfile_128x64` macros, and about 56,000 cells.
+
+![Revision A after detailed placement, run A2: count memories (west), directory (centre) and the bank field (east), units in colour](runs/a2-placed.png)
+
+## Targets and results
+
+Figures come from commit `df04835`: run A2 for the flow and the bench at that commit for the rates. Setup figures are at placement with ideal
+clocks. Figures through the macros rest on their typical-only Liberty, derated by 10%, so they are estimates.
+
+| Target | Limit | Result | Source |
+|---|---|---|---|
+| Histogram rate | 4 tuples/cycle | 4.00 | bench workload run |
+| Scatter rate, uniform keys | 3 tuples/cycle or more | 3.84 | bench workload run |
+| Probe rate | 1 key/cycle | 1.00 | bench workload run |
+| Probe latency | 11 cycles at most | 10 | bench workload and latency runs |
+| Core clock at SS, placed | 1.0 GHz, WNS from -50 ps | +68.4 ps WNS, 0 TNS | run A2 |
+| Cells | about 50,000 | 55,676 at `WQ_DEPTH` 3 | run A2 synthesis |
+| SLVT share | 32% at most | 12.4% synthesized, 10.7% placed | run A2 |
+| Outline | 1.6:1 at 45% | 248.400 x 155.250 um (1.600:1), 45.0% synthesized, 49.2% placed | run A2 |
+| Scan chains | 500 flops at most | 50 chains, 379 to 380 flops on `clk`, 87 on `pclk` | run A2 |
+| Signal layers | M1 to M7 | M2 to M7 by setting | run A2 |
+| Hold at FF, clock tree, routing, DRC, LVS | | not yet run | |
+| Static IR drop | 3% per rail | not yet run | |
+| Revision B | 0.9 of the height, same pins | not yet run | |
+
+## What is closed and what is open
+
+Closed:
+
+- The specification (`doc/specification.rst`), the port and register description (`doc/interface.rst`), the plan
+  review table (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`).
+- The reference model (`model/`), which writes the bench cases into `tests/cases/`.
+- The RTL of all twelve units, with the macros, clock gates and synchronizers behind wrappers, at `WQ_DEPTH` 3.
+- The self-checking testbench: 12 runs, all passing in Verilator in about 5 s. `signoff run signoff/hje.toml --only
+  lock,design,bench,mutants` passes all four checks (30 of 30 drawn mutants caught, and 19 of 20 in control logic), and
+  its coverage check reaches 100% of lines and branches.
+- Constraints for the `func` and `shift` modes, and the flow through detailed placement with the project's own
+  floorplan, macro, pin, power grid, scan swap and scan stitch scripts. `signoff run --early` on the placed database
+  passes its five checks.
+
+Open:
+
+- The clock tree, routing, GDS, the hand-off views, the full sign-off run in both modes, the IR drop and revision B.
+  `make signoff` does not exist yet.
+- Coverage is measured but not yet part of CI.
+- One control mutant survives: the hold term of the closing-beat request in `hje_egress` can never act, because the
+  closing beat always enters the output stage in the cycle after its request.
+- CI takes about 35 minutes, over its 20-minute aim. Global placement alone takes 8 to 11 minutes of it.
+
+The design is not signed off.
+
+## Using the repository
+
+The project needs the installed `signoff` command (the sign-off), OpenROAD-flow-scripts in `$FLOW_HOME` with the
+ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command: cases, sign-off's lock, design, bench and mutants checks, the four-state reset check, the flow through global placement with its checks, `signoff run --early` and the floorplan check |
+| `sh tb/run.sh [test=NAME ...]` | Builds the bench and runs all or some runs |
+| `python3 model/hje_cases.py` | Writes the bench cases from the reference model |
+| `make place` | Synthesis, floorplan and placement of revision A into `build/orfs` |
+
+Runs and their records are in `runs/`.
