@@ -23,7 +23,8 @@ and R5-2.
        gives 6 + k with two spare stages. The outward crossing register now takes one, so L = 7 + k, at most 10.
      - The workload run's ``probe_latency_cycles`` on RTL and on both revisions' final netlists, and a directed run with
        full probe beats right after the second build pass.
-     - not yet run
+     - RTL: passes. The workload run measures L = 10, and the latency run checks 7 + k for each key. Netlists not
+       yet run
    * - DR-2 Registered port handshakes
      - Seen only through a port flop, a one-cycle drop of ``m_axis_tready`` let the next result overwrite an unsent one,
        and waiting for the flop halved the rate. ``s_axis_tready`` could not see ``s_axis_tlast``, so the first probe
@@ -33,7 +34,7 @@ and R5-2.
        output stage, and ``s_axis_tready`` falls right after the last beat of a pass.
      - A run with random one-cycle drops of ``m_axis_tready`` that checks each result exactly once and full rate while
        ready is high, and the directed run of DR-1.
-     - not yet run
+     - RTL: passes (drops run). It failed with an 8-entry result queue and passes with 12
    * - DR-3 Result queue reserved per key
      - With ``m_axis_tready`` low, issue took all Q credits. The first key matched two build tuples, and select wrote
        Q + 1 beats into Q entries, losing one.
@@ -42,14 +43,14 @@ and R5-2.
        compare stage and the keys behind it.
      - A run with duplicate build keys and long buckets under long gaps of ``m_axis_tready``, with the scoreboard
        checking each match exactly once.
-     - not yet run
+     - RTL: passes (gaps run, duplicate keys up to twelve times and buckets of 17 and 37 entries)
    * - DR-4 Too few scan chains
      - 39 ``clk`` chains held 19,500 flip-flops, while ``WQ_DEPTH`` at 6 needs 19,200 to 21,100. The chains were over
        500 flip-flops or too full to balance, and the south pins cannot change after revision A.
      - Serious
      - 50 chains, 49 on ``clk`` and 1 on ``pclk`` (``scan_in[49:0]``, ``scan_out[49:0]``).
      - The chain-length check in CI, and the scan shift simulation through each chain on both revisions.
-     - not yet run
+     - The chain check passes in run A2 (379 to 380 flops on ``clk``). Shift simulation not yet run
    * - DR-5 Revision B does not hold the floorplan
      - One column of four count memories is 134.4 um tall in revision B's 135 um, leaving 0.6 um for both core margins.
        At depth 6 the 115 x 135 um bank field holds 7,100 to 7,500 um2 of queue cells in 9,907 um2 of free area, 72 to
@@ -68,7 +69,7 @@ and R5-2.
        route figures for both revisions.
      - The floorplan check in CI on the synthesized netlist with a stated tolerance, and the placed figures in the run
        records.
-     - not yet run
+     - The floorplan check passes in run A2, 45.0% synthesized and 49.2% placed. Revision B not yet run
    * - DR-7 One feed point a bump uses the whole IR budget
      - 50 to 55 mW over 0.036 mm2 puts about 6 to 8 mA on a bump. Scaled from a measured grid (2.7% at 5.7 mA a
        bump), one feed point a bump gives 3.0 to 3.7% against the limit of 3%, and a sparse M7 makes it worse. This is
@@ -85,7 +86,7 @@ and R5-2.
      - The check compares each lane's tuple count and key sum modulo 2^32. On a mismatch ``ERROR`` is raised and the
        probe side is dropped. The key sum was later replaced by a CRC-32 (R5-2).
      - A run with exactly this case, expecting ``ERROR`` and no result beat but the closing beat.
-     - not yet run
+     - RTL: passes (errors run, partition 0)
    * - DR-9 H3 write between a beat's acceptance and its hash
      - In IDLE with ``CTRL.ENABLE`` still 1, an H3 write reached the registers in the cycle the first beat was taken.
        The matrix changed after that beat was hashed, so the two passes put it in different buckets.
@@ -93,7 +94,7 @@ and R5-2.
      - H3 writes are taken only while ``CTRL.ENABLE`` is 0 (INIT included), and others end with ``PSLVERR``. The rule
        was later narrowed to INIT and IDLE (R5-1).
      - A run writing H3 with ``CTRL.ENABLE`` at 1 (``PSLVERR``, matrix unchanged) and during INIT (taken).
-     - not yet run
+     - RTL: passes (registers run)
    * - DR-10 Handshakes at the edges of a reset
      - ``rst_n`` falls 0.3 ns after edge n with a beat offered. A synchronously cleared ``s_axis_tready`` is still 1 at
        edge n+1, so a core in reset takes the beat, and ``pready`` behaves the same way. After ``presetn`` rises, an
@@ -104,7 +105,7 @@ and R5-2.
        pins. The completer starts on ``psel`` and ``penable``.
      - Runs that reset each domain alone in mid-traffic, and an access on each port in the first cycle after each reset
        ends.
-     - not yet run
+     - RTL: passes (core_reset and apb_reset runs)
    * - DR-11 Read during write of the count memory
      - Buckets 4 and 5 share a count word and are not forwarded, so the result of a read next to a masked write of the
        same word must be defined.
@@ -112,26 +113,26 @@ and R5-2.
      - The memory model returns the stored word, old data inside the mask and stored data outside it. The forwarding
        depth of the bump unit follows from the edge of its write.
      - A run with buckets 4, 5, 4, 5 back to back in one lane.
-     - not yet run
+     - RTL: passes (banks run, partition 0)
    * - DR-12 Control outputs unknown after reset
      - ``m_axis_tlast``, ``m_axis_tkeep`` and ``pslverr`` came from data-path registers without reset.
      - Minor
      - They reset.
      - The four-state simulation after reset.
-     - not yet run
+     - Passes (tests/xprop/run.sh, Icarus). Netlists not yet run
    * - DR-13 Unread inputs
      - ``pstrb`` and 28 of the 32 ``s_axis_tkeep`` bits were read by nothing, which sign-off's structure check rejects.
      - Minor
      - ``pstrb`` gives byte enables. A lane needs all eight of its ``tkeep`` bits, and a partly set group is an error
        cause.
      - A run with a partly set ``tkeep`` group and a write with partial strobes.
-     - not yet run
+     - RTL: passes (errors and registers runs)
    * - DR-14 Clock and APB pins over the banks
      - The middles of the south and north edges lay under the first bank of each row.
      - Minor
      - ``clk`` and the APB pins sit at x about 75, over the center region.
      - The pin-side check in CI.
-     - not yet run
+     - The pin-side check passes in run A2
    * - R5-1 H3 rewritten mid-partition after ENABLE is cleared
      - Software clears ``CTRL.ENABLE`` during PROBE, which does not stop the partition, and then writes an H3 column.
        The write is taken, the keys hashed after it look in other buckets, and their matches are lost with no error.
@@ -140,7 +141,7 @@ and R5-2.
        ``PSLVERR`` and changes nothing.
      - A run that clears ``CTRL.ENABLE`` in mid-partition and writes H3 in each later phase (``PSLVERR``, results
        unchanged), and the same write in IDLE (taken).
-     - not yet run
+     - RTL: passes (registers run). Seen to fail with the former rule
    * - R5-2 Key sum misses a changed key mix
      - A lane carries keys {13, 10, 12} in the first pass and {13, 11, 11} in the second, with equal count (3) and equal
        key sum (35). The second pass writes more tuples into the bucket of key 11 than the first counted, and they
@@ -148,4 +149,4 @@ and R5-2.
      - Serious
      - The check compares each lane's tuple count and a CRC-32 of its valid keys in arrival order.
      - A run with exactly this case, expecting ``ERROR`` with cause MISMATCH and no result beat but the closing beat.
-     - not yet run
+     - RTL: passes (errors run, partition 2). Seen to fail with a key sum in place of the CRC
