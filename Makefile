@@ -81,3 +81,100 @@ $(eval $(call stages,b,B_ARGS))
 
 clean-flow:
 	rm -rf $(WORK_HOME)
+
+# Continuous integration, in its own work area with the thread count pinned
+CI_HOME := $(CURDIR)/build/ci
+CI_CORES := 8
+CI_FLOW = $(MAKE) --no-print-directory WORK_HOME=$(CI_HOME)/orfs NUM_CORES=$(CI_CORES)
+CI_RESULTS := $(CI_HOME)/orfs/results/asap7/hje_top/base
+CI_STEPS := ci-cases ci-function ci-xprop ci-place ci-early ci-floorplan
+
+.PHONY: ci $(CI_STEPS) check-floorplan-gp check-bad-inputs bad-inputs
+ci:
+	@mkdir -p $(CI_HOME)
+	@count=0; for step in $(CI_STEPS); do \
+	  count=$$((count + 1)); start=$$(date +%s); \
+	  echo "ci: [$$count/$(words $(CI_STEPS))] $$step started at $$(date +%T)"; \
+	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step FAILED after $$(($$(date +%s) - start)) s"; exit 1; }; \
+	  echo "ci: $$step passed in $$(($$(date +%s) - start)) s"; \
+	done; \
+	echo "ci: all $(words $(CI_STEPS)) steps passed"
+
+# Reference cases written by the model
+ci-cases:
+	python3 model/hje_cases.py --check
+
+# Sign-off groups, which must end at SIGNOFF PARTIAL because --only and --early leave checks out
+ci-function ci-early: SHELL := /bin/bash
+ci-function:
+	@mkdir -p $(CI_HOME)
+	set -o pipefail; signoff run signoff/hje.toml -j 4 --only lock,design,bench,mutants,coverage \
+	  --out build/signoff/ci-function 2>&1 | tee $(CI_HOME)/ci-function.log
+	@tail -n 1 $(CI_HOME)/ci-function.log | grep -q '^SIGNOFF PARTIAL ' || { echo "ci: no SIGNOFF PARTIAL verdict"; exit 1; }
+
+ci-early:
+	@mkdir -p $(CI_HOME)
+	set -o pipefail; signoff run signoff/hje.toml -j 4 --early $(CI_RESULTS)/3_3_place_gp.odb \
+	  --out build/signoff/ci-early 2>&1 | tee $(CI_HOME)/ci-early.log
+	@tail -n 1 $(CI_HOME)/ci-early.log | grep -q '^SIGNOFF PARTIAL ' || { echo "ci: no SIGNOFF PARTIAL verdict"; exit 1; }
+
+# Four-state reset check
+ci-xprop:
+	XPROP_OUT=$(CI_HOME)/xprop tests/xprop/run.sh
+
+# Flow through global placement and scan stitching, then the placed checks in both modes
+ci-place:
+	$(CI_FLOW) $(CI_RESULTS)/3_3_check_placed.log
+
+ci-floorplan:
+	$(CI_FLOW) check-floorplan-gp
+
+# Floorplan and scan check on a legalized copy of the global placement
+# Global placement leaves about a hundred cells over the macros and their keep-outs, so the copy is legalized into the
+# rows first, without resizing, to avoid false keep-out failures.
+check-floorplan-gp: $(RESULTS)/base/3_3_place_gp_legal.odb scripts/check_floorplan.py
+	$(call orfs,base) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=3_3_check_floorplan \
+	  HJE_CHECK_DB=$<
+
+$(RESULTS)/base/3_3_place_gp_legal.odb: $(RESULTS)/base/3_3_place_gp.odb .ci/legalize.tcl
+	$(call orfs,base) run RUN_SCRIPT=$(CURDIR)/.ci/legalize.tcl RUN_LOG_NAME_STEM=3_3_legalize \
+	  HJE_LEGALIZE_FROM=$< HJE_LEGALIZE_TO=$@
+
+# Bad inputs, each of which must fail its check with the line under "expect:" in its header
+CHECKS_OUT := $(CI_HOME)/checks
+bad-inputs: export CHECKS_OUT := $(CHECKS_OUT)
+FUNC_SDC := $(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/interface.sdc
+check-bad-inputs:
+	$(CI_FLOW) bad-inputs
+
+define expect_failure
+@mkdir -p $(CHECKS_OUT)
+@echo "bad input $(notdir $(1)): $$(sed -n 's/^# Deliberate bad input: //p' $(1))"
+@pattern=$$(sed -n 's/^# expect: //p' $(1)); log=$(CHECKS_OUT)/$(basename $(notdir $(1))).log; \
+if ( $(2) ) > $$log 2>&1; then echo "bad input $(notdir $(1)): the check passed, see $$log"; exit 1; fi; \
+grep -E -m 1 -e "$$pattern" $$log || { tail -20 $$log; echo "bad input $(notdir $(1)): no line matches '$$pattern'"; exit 1; }
+endef
+
+bad_database = $(call orfs,base) run RUN_SCRIPT=$(CURDIR)/tests/checks/$(1) RUN_LOG_NAME_STEM=bad_$(basename $(1)) \
+  BAD_INPUT_FROM=$(RESULTS)/base/$(2).odb BAD_INPUT_TO=$(CHECKS_OUT)/$(basename $(1)).odb
+placed_check = $(call orfs,base) run RUN_SCRIPT=$(CURDIR)/scripts/check_placed.tcl RUN_LOG_NAME_STEM=bad_check_$(1) \
+  HJE_CHECK_MODE=func HJE_CHECK_DB=$(2) HJE_CHECK_SDC="$(3)"
+floorplan_check = $(call orfs,base) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=bad_check_$(1) \
+  HJE_CHECK_DB=$(CHECKS_OUT)/$(1).odb
+
+bad-inputs: $(RESULTS)/base/3_3_place_gp.odb $(RESULTS)/base/3_3_place_gp_legal.odb
+	$(call expect_failure,tests/checks/cases_stale.sh,tests/checks/cases_stale.sh)
+	$(call expect_failure,tests/checks/xprop_irq_reset.sh,tests/checks/xprop_irq_reset.sh)
+	$(call expect_failure,tests/checks/placed_missing_port.sdc,$(call placed_check,missing_port,$<,\
+	  $(FUNC_SDC) $(CURDIR)/tests/checks/placed_missing_port.sdc))
+	$(call expect_failure,tests/checks/placed_unconstrained_output.sh,tests/checks/placed_unconstrained_output.sh && \
+	  $(call placed_check,unconstrained_output,$<,$(CURDIR)/constraints/func.sdc $(CHECKS_OUT)/placed_unconstrained_output.sdc))
+	$(call expect_failure,tests/checks/placed_macro_off_grid.tcl,$(call bad_database,placed_macro_off_grid.tcl,3_3_place_gp) && \
+	  $(call placed_check,macro_off_grid,$(CHECKS_OUT)/placed_macro_off_grid.odb,$(FUNC_SDC)))
+	$(call expect_failure,tests/checks/placed_open_supply.tcl,$(call bad_database,placed_open_supply.tcl,3_3_place_gp) && \
+	  $(call placed_check,open_supply,$(CHECKS_OUT)/placed_open_supply.odb,$(FUNC_SDC)))
+	$(call expect_failure,tests/checks/floorplan_pin_edge.py,$(call bad_database,floorplan_pin_edge.py,3_3_place_gp_legal) && \
+	  $(call floorplan_check,floorplan_pin_edge))
+	$(call expect_failure,tests/checks/floorplan_long_chain.py,$(call bad_database,floorplan_long_chain.py,3_3_place_gp_legal) && \
+	  $(call floorplan_check,floorplan_long_chain))
+	@echo "bad inputs: every check failed as expected"
