@@ -178,3 +178,28 @@ bad-inputs: $(RESULTS)/base/3_3_place_gp.odb $(RESULTS)/base/3_3_place_gp_legal.
 	$(call expect_failure,tests/checks/floorplan_long_chain.py,$(call bad_database,floorplan_long_chain.py,3_3_place_gp_legal) && \
 	  $(call floorplan_check,floorplan_long_chain))
 	@echo "bad inputs: every check failed as expected"
+
+# Power feed points for the IR-drop check, and the pin comparison of revisions A and B
+OPENROAD_PYTHON := openroad -python -no_splash -no_init -threads 2
+RESULTS_PATH := $(patsubst $(CURDIR)/%,%,$(RESULTS))
+POWER_DB ?= $(RESULTS_PATH)/base/3_place.odb
+POWER_SOURCES ?= signoff/hje_power.toml
+PINS_A ?= $(RESULTS_PATH)/base/3_place.odb
+PINS_B ?= $(RESULTS_PATH)/b/3_place.odb
+
+.PHONY: power-sources compare-pins compare-pins-bad-input
+power-sources compare-pins: SHELL := /bin/bash
+power-sources:
+	@mkdir -p build/power
+	set -o pipefail; $(OPENROAD_PYTHON) scripts/power_sources.py --db $(POWER_DB) --out $(POWER_SOURCES) 2>&1 \
+	  | tee build/power/power_sources.log
+
+compare-pins:
+	@mkdir -p build/pins
+	set -o pipefail; $(OPENROAD_PYTHON) scripts/compare_pins.py $(PINS_A) $(PINS_B) 2>&1 | tee build/pins/compare_pins.log
+
+# Moved pins, which the comparison must report
+compare-pins-bad-input: CHECKS_OUT := $(CURDIR)/build/pins/checks
+compare-pins-bad-input:
+	$(call expect_failure,tests/checks/pins_moved.py,BAD_INPUT_FROM=$(PINS_A) BAD_INPUT_TO=$(CHECKS_OUT)/pins_moved.odb \
+	  $(OPENROAD_PYTHON) tests/checks/pins_moved.py && $(OPENROAD_PYTHON) scripts/compare_pins.py $(PINS_A) $(CHECKS_OUT)/pins_moved.odb)

@@ -731,9 +731,13 @@ um width. Sign-off's ``power.sources`` lists those points for each bump.
    * - M8, M9
      - Wide straps that carry the supply, M9 under the pads
 
-The block's position on the chip's bump grid is not known, so the M9 straps of VDD and VSS alternate at a pair pitch of
-at most 8 um. Any 16 um pad then covers at least two straps of its own rail. The pitches and widths are fixed by the
-grid script and checked by the first power run on both revisions.
+The block's position on the chip's bump grid is not known. The M9 straps of VDD and VSS therefore alternate, 1.6 um
+wide at 12 um per rail, so a 16 um pad covers one or two straps of its own rail wherever the bumps fall. M8 repeats
+M9 in the other direction. Together they form a sheet of about 3 ohms a square per rail, whose spreading resistance from a 16 um pad
+gives about 3 mV at 7 mA a bump. The M7 mesh, the M5 and M6 straps and the cell rails add about 1 mV, so the grid is
+expected to drop about 4 mV (0.6%) against the 21 mV allowed (estimate). The feed points for sign-off come from
+``scripts/power_sources.py``, which places the bump grid where the weaker rail gets the fewest feeds. The first power
+run checks the figure on both revisions.
 
 Cells may use SLVT for at most 32% of the instances. LVT is not restricted.
 

@@ -1,5 +1,5 @@
 # Salinas-HJE revision A
-include = "signoff/hje.limits.toml"
+include = ["signoff/hje.limits.toml", "signoff/hje_power.toml"]
 design = "design.json"
 
 [files]
