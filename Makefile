@@ -203,3 +203,15 @@ compare-pins-bad-input: CHECKS_OUT := $(CURDIR)/build/pins/checks
 compare-pins-bad-input:
 	$(call expect_failure,tests/checks/pins_moved.py,BAD_INPUT_FROM=$(PINS_A) BAD_INPUT_TO=$(CHECKS_OUT)/pins_moved.odb \
 	  $(OPENROAD_PYTHON) tests/checks/pins_moved.py && $(OPENROAD_PYTHON) scripts/compare_pins.py $(PINS_A) $(CHECKS_OUT)/pins_moved.odb)
+
+
+# Scan shift simulation of one database, and the netlist with a skipped flop that it must fail
+SCAN_DB ?= $(RESULTS_PATH)/base/3_place.odb
+
+.PHONY: scan-sim scan-sim-bad-input
+scan-sim:
+	tests/scan/run.sh $(SCAN_DB)
+
+scan-sim-bad-input: CHECKS_OUT := $(CURDIR)/build/scan/checks
+scan-sim-bad-input:
+	$(call expect_failure,tests/checks/scan_skipped_flop.sh,tests/checks/scan_skipped_flop.sh $(SCAN_DB))
