@@ -65,4 +65,5 @@ export POST_GLOBAL_PLACE_TCL = $(HJE_ROOT)/flow/scan_stitch.tcl
 export HJE_CHECK_PLACED = $(HJE_ROOT)/scripts/check_placed.tcl
 export HJE_CLOCK_CHAINS = 49
 export HJE_CHAIN_LIMIT = 500
+export HJE_CHAIN_BRANCH_UM = 15
 export LAYER_PARASITICS_FILE = $(HJE_ROOT)/flow/layer_rc.tcl

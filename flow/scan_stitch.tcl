@@ -42,15 +42,6 @@ proc port_input_net {block name} {
   return $net
 }
 
-# Order flops up the west half of a group and down its east half, so that a chain starts and ends at the south edge
-proc serpentine {flops} {
-  set by_x [lsort -real -index 1 $flops]
-  set half [expr {[llength $by_x] / 2}]
-  set north [lsort -real -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
-  set south [lsort -real -decreasing -index 2 [lrange $by_x $half end]]
-  return [lmap entry [concat $north $south] {lindex $entry 0}]
-}
-
 # Connect a chain from its scan input port through its flops to its scan output port
 proc stitch {block flops chain} {
   set previous [port_input_net $block scan_in\[$chain\]]
@@ -99,16 +90,24 @@ proc stitch {block flops chain} {
   }
 }
 
-# Collect scan flops by clock, with their places
+# Collect scan flops by clock, with their places and their branch
+# A branch is the flops of one clock net (a clock gate's output or the root) within one square of the grid below.
+# After the tree such flops hang on one leaf buffer or a few close ones, so a chain that moves from branch to branch
+# only rarely needs few hold buffers in shift mode. Stitched by place alone, two thirds of the links crossed branches.
+set branch_size $::env(HJE_CHAIN_BRANCH_UM)
 set core_flops {}
 set apb_flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  set clock [clock_port [[$inst findITerm CLK] getNet]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set clock [clock_port $clock_net]
   lassign [$inst getLocation] x y
-  set entry [list $inst [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  set x [expr {$x / double($dbu)}]
+  set y [expr {$y / double($dbu)}]
+  set branch [format "%s/%d/%d" [$clock_net getName] [expr {int($x / $branch_size)}] [expr {int($y / $branch_size)}]]
+  set entry [list $inst $x $y $branch]
   switch -- $clock {
     clk { lappend core_flops $entry }
     pclk { lappend apb_flops $entry }
@@ -116,20 +115,101 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Split the core flops west to east into balanced groups, one a chain
+# Order flops branch by branch: branches by the x of their centre, and each branch's flops by y
+proc by_branch {flops} {
+  set members [dict create]
+  foreach entry $flops {
+    dict lappend members [lindex $entry 3] $entry
+  }
+  set branches {}
+  dict for {branch entries} $members {
+    set sum 0.0
+    foreach entry $entries {
+      set sum [expr {$sum + [lindex $entry 1]}]
+    }
+    lappend branches [list $branch [expr {$sum / [llength $entries]}]]
+  }
+  set ordered {}
+  foreach branch [lsort -real -index 1 $branches] {
+    lappend ordered {*}[lsort -real -index 2 [dict get $members [lindex $branch 0]]]
+  }
+  return $ordered
+}
+
+# Order a branch's flops row by row, turning at each row's end
+proc snake {flops} {
+  set rows [dict create]
+  foreach entry $flops {
+    dict lappend rows [expr {round([lindex $entry 2] / 0.27)}] $entry
+  }
+  set ordered {}
+  set turn 0
+  foreach row [lsort -integer [dict keys $rows]] {
+    if {$turn} {
+      set entries [lsort -real -decreasing -index 1 [dict get $rows $row]]
+    } else {
+      set entries [lsort -real -index 1 [dict get $rows $row]]
+    }
+    foreach entry $entries {
+      lappend ordered [lindex $entry 0]
+    }
+    set turn [expr {!$turn}]
+  }
+  return $ordered
+}
+
+# Order one chain's branches up the west half of the chain and down its east half, so that it starts and ends at
+# the south edge
+proc chain_order {flops} {
+  set members [dict create]
+  foreach entry $flops {
+    dict lappend members [lindex $entry 3] $entry
+  }
+  set branches {}
+  dict for {branch entries} $members {
+    set x 0.0
+    set y 0.0
+    foreach entry $entries {
+      set x [expr {$x + [lindex $entry 1]}]
+      set y [expr {$y + [lindex $entry 2]}]
+    }
+    set count [llength $entries]
+    lappend branches [list $branch [expr {$x / $count}] [expr {$y / $count}]]
+  }
+  set by_x [lsort -real -index 1 $branches]
+  set half [expr {[llength $by_x] / 2}]
+  set north [lsort -real -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
+  set south [lsort -real -decreasing -index 2 [lrange $by_x $half end]]
+  set ordered {}
+  foreach branch [concat $north $south] {
+    lappend ordered {*}[snake [dict get $members [lindex $branch 0]]]
+  }
+  return $ordered
+}
+
+# Split the core flops west to east into balanced chains, cutting a branch only at a chain's end
 set chain_count $::env(HJE_CLOCK_CHAINS)
 set limit $::env(HJE_CHAIN_LIMIT)
 set total [llength $core_flops]
 if {$total > $chain_count * $limit} {
   error "scan_stitch.tcl: $total core flops exceed $chain_count chains of $limit"
 }
-set core_flops [lsort -real -index 1 $core_flops]
+set core_flops [by_branch $core_flops]
 set start 0
+set crossings 0
 set report [open $::env(REPORTS_DIR)/3_scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set end [expr {($chain + 1) * $total / $chain_count}]
-  set flops [serpentine [lrange $core_flops $start [expr {$end - 1}]]]
+  set flops [chain_order [lrange $core_flops $start [expr {$end - 1}]]]
   stitch $block $flops $chain
+  set previous ""
+  foreach flop $flops {
+    set net [[$flop findITerm CLK] getNet]
+    if {$previous ne "" && $net ne $previous} {
+      incr crossings
+    }
+    set previous $net
+  }
   puts $report "$chain clk [llength $flops]"
   set start $end
 }
@@ -138,10 +218,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 if {[llength $apb_flops] > $limit} {
   error "scan_stitch.tcl: [llength $apb_flops] APB flops exceed one chain of $limit"
 }
-stitch $block [serpentine $apb_flops] $chain_count
+stitch $block [chain_order $apb_flops] $chain_count
 puts $report "$chain_count pclk [llength $apb_flops]"
 close $report
 
 # Connect supplies of the port buffers
 global_connect
 puts "Scan stitch: $total core flops in $chain_count chains, [llength $apb_flops] APB flops in one chain"
+puts "Scan stitch: $crossings links between flops on different clock nets"
