@@ -37,20 +37,29 @@ Closed:
 - The reference model (`model/`), which writes the bench cases into `tests/cases/`.
 - The RTL of all twelve units, with the macros, clock gates and synchronizers behind wrappers, at `WQ_DEPTH` 3.
 - The self-checking testbench: 12 runs, all passing in Verilator in about 5 s. `signoff run signoff/hje.toml --only
-  lock,design,bench,mutants` passes all four checks (30 of 30 drawn mutants caught, and 19 of 20 in control logic), and
-  its coverage check reaches 100% of lines and branches.
+  lock,design,bench,mutants,coverage` passes all five checks, in CI too: 30 of 30 drawn mutants are caught, 19 of 20 in
+  control logic, and the runs cover 100% of lines and branches.
 - Constraints for the `func` and `shift` modes, and the flow through detailed placement with the project's own
   floorplan, macro, pin, power grid, scan swap and scan stitch scripts. `signoff run --early` on the placed database
   passes its five checks.
+- The project's own checks: the placed-design check (`scripts/check_placed.tcl`), the floorplan and scan check
+  (`scripts/check_floorplan.py`), the four-state reset check (`tests/xprop/`), the scan shift simulation through all
+  50 chains (`tests/scan/`, passing on run A2's placed database) and the pin comparison of the two revisions
+  (`scripts/compare_pins.py`). Each is seen to fail on a bad input in `tests/checks/` (`make check-bad-inputs`,
+  `make scan-sim-bad-input`, `make compare-pins-bad-input`).
+- CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 78548d7 in 33 minutes.
 
 Open:
 
 - The clock tree, routing, GDS, the hand-off views, the full sign-off run in both modes, the IR drop and revision B.
   `make signoff` does not exist yet.
-- Coverage is measured but not yet part of CI.
 - One control mutant survives: the hold term of the closing-beat request in `hje_egress` can never act, because the
   closing beat always enters the output stage in the cycle after its request.
-- CI takes about 35 minutes, over its 20-minute aim. Global placement alone takes 8 to 11 minutes of it.
+- CI takes about 33 minutes, over its 20-minute aim. The flow through global placement takes 20 of them, and the
+  mutants 8.
+- The first clock tree left 8,497 shift-mode hold misses on the scan inputs, because two thirds of the chain links
+  joined flops on different clock branches. The chains are now stitched branch by branch (commit 7bf2462), which is
+  not yet through a clock tree.
 
 The design is not signed off.
 
