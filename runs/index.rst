@@ -38,6 +38,31 @@ typical-only Liberty and are estimates.
      - not run
      - 18,141
 
+Revision B:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 14 12 10 10 12 8 12
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow (tiles)
+     - DRC
+     - Area (um2)
+   * - B1
+     - df04835
+     - detailed placement
+     - +29.4
+     - 0
+     - -12.8
+     - 628
+     - not run
+     - 18,111
+
 Records:
 
 .. toctree::
@@ -45,3 +70,4 @@ Records:
 
    a1-placement
    a2-placement
+   b1-placement
