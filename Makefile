@@ -179,6 +179,82 @@ bad-inputs: $(RESULTS)/base/3_3_place_gp.odb $(RESULTS)/base/3_3_place_gp_legal.
 	  $(call floorplan_check,floorplan_long_chain))
 	@echo "bad inputs: every check failed as expected"
 
+# Clock tree, routing and GDS of revision A, in a work area of its own
+LAYOUT_HOME := $(CURDIR)/build/full/orfs
+LAYOUT_RESULTS := $(LAYOUT_HOME)/results/asap7/hje_top/base
+LAYOUT_SDC := $(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/interface.sdc
+LAYOUT_CORES := 8
+
+# Tree: LVT buffers, clock wires estimated on M5, SRAMs hung on the register tree, repair in the hook
+CTS_SETTINGS = SKIP_CTS_REPAIR_TIMING=1 SKIP_REPORT_METRICS=1 \
+  PRE_CTS_TCL=$(CURDIR)/flow/cts_prepare.tcl POST_CTS_TCL=$(CURDIR)/flow/cts_repair.tcl \
+  HJE_CTS_SDC="$(LAYOUT_SDC)" HJE_MACRO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L \
+  CTS_ARGS="-sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 -repair_clock_nets \
+  -apply_ndr none -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}"
+
+# Hold margin in ps, the kit's time unit, for the repairs after the tree and at global route
+LAYOUT_HOLD_MARGIN ?= 0
+# Filler without decap, because decap cells added after routing can break spacing to the wires
+layout = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk HJE_ROOT=$(CURDIR) \
+  WORK_HOME=$(LAYOUT_HOME) FLOW_VARIANT=base NUM_CORES=$(LAYOUT_CORES) DONT_USE_CELLS="$(DONT_USE)" \
+  HJE_RTL_DIR=$(RTL_DIR) HOLD_SLACK_MARGIN=$(LAYOUT_HOLD_MARGIN) \
+  FILL_CELLS="FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL"
+
+# Timing of one database in one mode, with propagated clocks: $(call layout_timing,STEM,MODE,DATABASE)
+layout_timing = $(layout) run RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=$(1)_$(2) \
+  HJE_REPORT_DB=$(3) HJE_REPORT_MODE=$(2) \
+  HJE_REPORT_SDC="$(CURDIR)/flow/propagated.sdc $(CURDIR)/constraints/$(2).sdc $(CURDIR)/constraints/interface.sdc"
+
+.PHONY: cts route final layout-import
+cts: $(LAYOUT_RESULTS)/4_timing.log
+route: $(LAYOUT_RESULTS)/5_route.odb
+final: $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_RESULTS)/6_timing.log
+
+# Placed database set, copied from the placement's work area when missing or on request (make layout-import)
+# It names no prerequisite there, because the placement's chain would otherwise restart that work area whenever its
+# own inputs change.
+layout-import:
+	rm -f $(LAYOUT_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory $(LAYOUT_RESULTS)/3_place.odb
+
+$(LAYOUT_RESULTS)/3_place.odb:
+	for kind in results logs reports; do \
+	  rm -rf $(LAYOUT_HOME)/$$kind/asap7/hje_top/base; \
+	  mkdir -p $(LAYOUT_HOME)/$$kind/asap7/hje_top; \
+	  cp -r $(WORK_HOME)/$$kind/asap7/hje_top/base $(LAYOUT_HOME)/$$kind/asap7/hje_top/; \
+	done
+	touch $@
+
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb flow/cts_prepare.tcl flow/cts_repair.tcl $(LAYOUT_SDC)
+	$(layout) $(CTS_SETTINGS) do-4_1_cts do-4_cts
+
+$(LAYOUT_RESULTS)/4_timing.log: $(LAYOUT_RESULTS)/4_cts.odb scripts/report_timing.tcl flow/propagated.sdc \
+  constraints/func.sdc constraints/shift.sdc constraints/interface.sdc
+	$(call layout_timing,4_timing,func,$<)
+	$(call layout_timing,4_timing,shift,$<)
+	touch $@
+
+$(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb
+	$(layout) do-5_1_grt
+
+$(LAYOUT_RESULTS)/5_2_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
+	$(layout) do-5_2_route
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_2_route.odb
+	$(layout) do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_RESULTS)/5_route.odb
+	$(layout) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_final.odb
+	$(layout) do-gds
+
+$(LAYOUT_RESULTS)/6_timing.log: $(LAYOUT_RESULTS)/6_final.odb scripts/report_timing.tcl flow/propagated.sdc \
+  constraints/func.sdc constraints/shift.sdc constraints/interface.sdc
+	$(call layout_timing,6_timing,func,$<)
+	$(call layout_timing,6_timing,shift,$<)
+	touch $@
+
 # Power feed points for the IR-drop check, and the pin comparison of revisions A and B
 OPENROAD_PYTHON := openroad -python -no_splash -no_init -threads 2
 RESULTS_PATH := $(patsubst $(CURDIR)/%,%,$(RESULTS))
@@ -203,7 +279,6 @@ compare-pins-bad-input: CHECKS_OUT := $(CURDIR)/build/pins/checks
 compare-pins-bad-input:
 	$(call expect_failure,tests/checks/pins_moved.py,BAD_INPUT_FROM=$(PINS_A) BAD_INPUT_TO=$(CHECKS_OUT)/pins_moved.odb \
 	  $(OPENROAD_PYTHON) tests/checks/pins_moved.py && $(OPENROAD_PYTHON) scripts/compare_pins.py $(PINS_A) $(CHECKS_OUT)/pins_moved.odb)
-
 
 # Scan shift simulation of one database, and the netlist with a skipped flop that it must fail
 SCAN_DB ?= $(RESULTS_PATH)/base/3_place.odb

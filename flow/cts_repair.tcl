@@ -1,0 +1,156 @@
+# Clock tree completion and timing repair
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Find the buffers that drive register clock pins on the ungated tree
+set leaves {}
+set pending [list [[$block findBTerm clk] getNet]]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set driver ""
+  set registers 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[string match BUF* $master_name]} {
+      set output [$inst findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    } elseif {[regexp {^(SDF|DFF)} $master_name]} {
+      incr registers
+    }
+  }
+  if {$registers && $driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+    lappend leaves $driver
+  }
+}
+if {![llength $leaves]} {
+  error "cts_repair.tcl: no clock buffer drives registers"
+}
+puts "Clock tree: [llength $leaves] buffers drive registers"
+
+# Hang each SRAM on the register tree
+# A buffer of its own at the clock pins, driven from the net above the nearest register leaf, gives the macro the
+# registers' latency without loading their leaf with its 25 fF clock pin or a long wire.
+set buffer_master [$db findMaster $::env(HJE_MACRO_CLOCK_BUFFER)]
+set index 0
+dict for {name pins} $::macro_clock_pins {
+  set macro [$block findInst $name]
+  lassign [[$macro findITerm [lindex $pins 0]] getAvgXY] found pin_x pin_y
+  set nearest ""
+  set best 0
+  foreach leaf $leaves {
+    set box [$leaf getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    [$macro findITerm $pin] connect $net
+  }
+  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "Clock tree: %s on %s beside %s, %.1f um from the pins" $name [$net getName] [$nearest getName] \
+    [expr {$best / double([$block getDbUnitsPerMicron])}]]
+  incr index
+}
+global_connect
+
+# Legalize the macro clock buffers
+detailed_placement
+estimate_parasitics -placement
+
+# Read the constraints again with the tree built, so that port budgets count from the registers' mean arrival
+set ::clock_tree_built 1
+foreach file $::env(HJE_CTS_SDC) {
+  read_sdc $file
+}
+set_propagated_clock [all_clocks]
+
+# Free scan_en again, so that shift paths keep their hold repair
+unset_case_analysis [get_ports scan_en]
+
+# Report latency, skew and clock pin slew
+foreach corner {slow fast} {
+  report_clock_latency -clocks clk -scenes $corner -digits 1
+  report_clock_skew -setup -scenes $corner -digits 1
+  report_clock_skew -hold -scenes $corner -digits 1
+}
+set latencies {}
+set worst_slew 0
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  lappend latencies [get_property $pin arrival_max_rise]
+  set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+}
+set latencies [lsort -real $latencies]
+puts [format "Clock tree: %d register clock pins, late arrival %.1f to %.1f ps, mean %.1f ps, worst slew %.1f ps" \
+  [llength $latencies] [lindex $latencies 0] [lindex $latencies end] \
+  [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}] $worst_slew]
+dict for {name pins} $::macro_clock_pins {
+  foreach pin $pins {
+    puts [format "Clock tree: %s/%s late arrival %.1f ps" $name $pin [get_property [get_pins $name/$pin] arrival_max_rise]]
+  }
+}
+
+# Buffer the scan inputs
+# Each chain starts right at its scan_in port, whose input delay counts from the registers' mean arrival, and the hold
+# repair leaves a net that a port drives unbuffered, so each port gets a buffer that the repair can then delay.
+set hold_master [$db findMaster $::env(HOLD_BUF_CELL)]
+set core [$block getCoreArea]
+foreach port [$block getBTerms] {
+  if {![string match {scan_in\[*} [$port getName]]} {
+    continue
+  }
+  set net [$port getNet]
+  regexp {\[(\d+)\]} [$port getName] -> chain
+  set buffer [odb::dbInst_create $block $hold_master scan_in_buffer_$chain]
+  set chain_net [odb::dbNet_create $block scan_in_buffered_$chain]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $chain_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $chain_net
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [expr {max([$pin_box yMin], [$core yMin])}]
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+estimate_parasitics -placement
+
+# Save the tree and report timing before repair
+orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+puts "Clock tree: [sta::endpoint_violation_count min] hold violations before repair"
+
+# Repair setup and hold at both corners
+# Scan neighbours sit on different leaves and clock gates, so shift paths take more hold buffers than the default
+# cap of a fifth of the instances.
+repair_timing_helper -max_buffer_percent 35
+
+# Legalize
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report timing after repair
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+puts "Clock tree: [sta::endpoint_violation_count min] hold violations after repair"
