@@ -290,3 +290,29 @@ scan-sim:
 scan-sim-bad-input: CHECKS_OUT := $(CURDIR)/build/scan/checks
 scan-sim-bad-input:
 	$(call expect_failure,tests/checks/scan_skipped_flop.sh,tests/checks/scan_skipped_flop.sh $(SCAN_DB))
+
+# Sign-off: revision A to GDS and revision B placed, then the sign-off command and the project's own checks
+# Each check runs even when one before it fails, and the target fails at the end if any did.
+SIGNOFF_OUT := build/signoff
+.PHONY: signoff
+signoff: SHELL := /bin/bash
+signoff:
+	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory layout-import
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory place-b
+	status=0; \
+	echo "signoff: sign-off command on revision A"; \
+	signoff run signoff/hje.toml -j 8 -D work=$(patsubst $(CURDIR)/%,%,$(LAYOUT_HOME)) --out $(SIGNOFF_OUT)/hje || status=1; \
+	echo "signoff: scan shift through every chain of the final database"; \
+	tests/scan/run.sh $(LAYOUT_RESULTS)/6_final.odb || status=1; \
+	echo "signoff: four-state reset check"; \
+	tests/xprop/run.sh || status=1; \
+	echo "signoff: floorplan, scan and Vt targets on the final database"; \
+	$(layout) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.py RUN_LOG_NAME_STEM=6_check_floorplan \
+	  HJE_CHECK_DB=$(LAYOUT_RESULTS)/6_final.odb || status=1; \
+	echo "signoff: pins of revision B against revision A"; \
+	$(MAKE) --no-print-directory compare-pins PINS_A=$(LAYOUT_RESULTS)/6_final.odb || status=1; \
+	echo "signoff: revision B's sign-off, which needs its own layout stages"; \
+	signoff run signoff/hje_b.toml -j 8 --out $(SIGNOFF_OUT)/hje_b || status=1; \
+	exit $$status
