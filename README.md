@@ -73,6 +73,10 @@ ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make ci` | The test command: cases, sign-off's lock, design, bench and mutants checks, the four-state reset check, the flow through global placement with its checks, `signoff run --early` and the floorplan check |
 | `sh tb/run.sh [test=NAME ...]` | Builds the bench and runs all or some runs |
 | `python3 model/hje_cases.py` | Writes the bench cases from the reference model |
-| `make place` | Synthesis, floorplan and placement of revision A into `build/orfs` |
+| `make place`, `make place-b` | Synthesis, floorplan and placement of revision A, and revision B from A's netlist, in `build/orfs` |
+| `make final` | Clock tree, routing, GDS and timing reports of revision A, in `build/full/orfs` |
+| `make signoff` | Everything from a clean checkout: both revisions, the sign-off command and the project's own checks |
+| `make scan-sim`, `make compare-pins`, `make power-sources` | Scan shift simulation, pin comparison of the revisions, IR-drop feed points |
+| `make check-bad-inputs` | Shows each project check failing on its bad input |
 
 Runs and their records are in `runs/`.
