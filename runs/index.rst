@@ -38,6 +38,41 @@ typical-only Liberty and are estimates.
      - not run
      - 18,141
 
+Clock tree and global route of revision A (detailed routing not finished). Setup and hold are the repair's own
+figures after the tree, on M5 clock wire estimates; overflow is that of global route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 14 12 10 10 12 8 12
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow (tiles)
+     - DRC
+     - Hold buffers
+   * - A2R
+     - 5ddc81b
+     - global route
+     - +29.8
+     - 0
+     - -0.41
+     - 0
+     - not run
+     - 14,853
+   * - A3
+     - 7bf2462
+     - clock tree
+     - +19.3
+     - 0
+     - +4.3
+     - not run
+     - not run
+     - 8,644
+
 Revision B:
 
 .. list-table::
@@ -71,3 +106,4 @@ Records:
    a1-placement
    a2-placement
    b1-placement
+   a2r-layout

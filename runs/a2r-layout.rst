@@ -1,0 +1,114 @@
+Runs A2R and A3: first clock trees and global route
+===================================================
+
+Run A2R took run A2's placed database through the project's clock tree script, timing repair at both corners and
+global route, with the stages of commit 5ddc81b (``make final`` at 8 threads, 2026-12-20). Run A3 placed the RTL again
+with the scan chains stitched branch by branch (commit 7bf2462, ``make place`` into ``build/a3``) and took it through
+the same clock tree with a hold margin of 5 ps in place of 0. Detailed routing of A2R was still running when this
+record was written, and A3 was stopped after its clock tree to free the cores for CI. Neither has a GDS yet.
+
+Clock tree
+----------
+
+The SRAM clock pins are taken off the root before the tree is built and hung afterwards on the register tree, each
+through its own ``BUFx12`` driven from the net above the nearest register leaf. Clock wires are estimated on M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure (SS unless stated)
+     - A2R
+     - A3
+   * - Register clock pins
+     - 18,594
+     - 18,594
+   * - Register insertion delay, late edge (ps)
+     - 400.1 to 470.0, mean 439.8
+     - 401.8 to 472.3, mean 438.5
+   * - SRAM clock pins (ps)
+     - 450 to 485
+     - about the same
+   * - Worst clock-pin slew (ps)
+     - 96.6
+     - 98.2
+   * - Buffers driving registers
+     - 261
+     - 261
+   * - Hold margin of the repair (ps)
+     - 0
+     - 5
+   * - Hold misses before repair, worst (ps)
+     - 8,494, -97.9
+     - 2,520, -83.9
+   * - Hold buffers inserted
+     - 13,357
+     - 8,644
+   * - Hold misses after repair
+     - 117, worst -16.6 ps
+     - 0
+   * - Setup WNS after repair (M5 estimate)
+     - +17.6
+     - +19.3
+
+.. code-block:: text
+
+   Clock tree: 18594 register clock pins, late arrival 400.1 to 470.0 ps, mean 439.8 ps, worst slew 96.6 ps
+   Clock tree: 8494 hold violations before repair
+   [INFO RSZ-0032] Inserted 13357 hold buffers.
+   Clock tree: 117 hold violations after repair
+
+A3, stitched branch by branch:
+
+.. code-block:: text
+
+   Scan stitch: 1541 links between flops on different clock nets
+   Clock tree: 2520 hold violations before repair
+   [INFO RSZ-0032] Inserted 8644 hold buffers.
+   Clock tree: 0 hold violations after repair
+
+Hold repair
+-----------
+
+In A2R, 6,300 of the 8,500 hold misses before repair were scan inputs (SI) of flops whose chain neighbour hung on
+another clock branch. Two thirds of the chain links joined flops on different clock nets. Stitching the chains branch
+by branch (A3) cut those links from 12,390 to 1,541, the misses before repair from 8,494 to 2,520 at a stricter margin,
+and the hold buffers by a third. 8,644 hold buffers are still about 14% of the cells. The remaining misses have not yet been sorted by
+kind, so the next change waits for that count.
+
+Global route (A2R)
+------------------
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              757438        218755           28.88%             0 /  0 /  0
+   M3             1073955        320105           29.81%             0 /  0 /  0
+   M4              827290        167227           20.21%             0 /  0 /  0
+   M5              873651         79982            9.15%             0 /  0 /  0
+   M6              628460         86825           13.82%             0 /  0 /  0
+   M7              637851          1736            0.27%             0 /  0 /  0
+   Total          4798645        874630           18.23%             0 /  0 /  0
+
+The route has no overflow and no antenna violation (ASAP7 has no antenna rules). The repair after global route met
+setup with +29.8 ps and left hold at -0.41 ps (TNS -0.89 ps), adding 1,496 hold buffers. It took 38 minutes, of which
+pin access took 13 and the hold repair 16.
+
+Findings for the next pass
+--------------------------
+
+- Clock-pin slew reaches 96.6 ps at SS on the probe-stage clock of the bank tiles (``u_bank_tile*.probe_clk``), where
+  four ``BUFx16f`` each drive about 28 flip-flops over about 63 um. Sign-off's limit is 60 ps at the typical corner,
+  which this is expected to miss. Smaller clusters and a slew target for the tree builder did not lower it.
+- The port registers of the output stage are clocked about 46 ps before the mean register arrival, so the
+  ``m_axis_tready`` paths lose that much of their budget. The worst func path after the tree, timed with the platform's
+  clock wire estimate, is -3.9 ps on ``m_axis_tlast``.
+- 8,644 hold buffers (A3) are still too many.
+- The ``report_timing.tcl`` figures after the tree use placement wire estimates (51 ohm/um on clock wires), so they
+  differ from the repair's own figures on M5. Routed timing needs the extracted parasitics per corner.
+
+Not checked in these runs
+-------------------------
+
+Detailed route, DRC, fill, GDS, routed timing, IR drop and the sign-off run. Both runs use typical-only macro
+Liberty, derated by 10%, so every figure through a macro is an estimate.
