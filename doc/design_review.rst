@@ -50,7 +50,8 @@ and R5-2.
      - Serious
      - 50 chains, 49 on ``clk`` and 1 on ``pclk`` (``scan_in[49:0]``, ``scan_out[49:0]``).
      - The chain-length check in CI, and the scan shift simulation through each chain on both revisions.
-     - The chain check passes in run A2 (379 to 380 flops on ``clk``). Shift simulation not yet run
+     - The chain check and the shift simulation through all 50 chains pass on run A2's placed database. Revision B
+       not yet simulated
    * - DR-5 Revision B does not hold the floorplan
      - One column of four count memories is 134.4 um tall in revision B's 135 um, leaving 0.6 um for both core margins.
        At depth 6 the 115 x 135 um bank field holds 7,100 to 7,500 um2 of queue cells in 9,907 um2 of free area, 72 to
@@ -59,7 +60,8 @@ and R5-2.
      - The count memories stand in two staggered columns, each centred on its lane band. The bank field's width is set
        from the queue area at the chosen depth for a local density below 70% in revision B, and the field may grow west.
      - Revision B's placement run, with its density map and congestion report in a run record.
-     - not yet run
+     - Revision B places with the count memories inside the core and setup met (run B1). The density map is not
+       yet recorded
    * - DR-6 45% and 55% on one definition
      - (9,000 + 7,444) / (240 x 150) = 45.7% in revision A gives 16,444 / (240 x 135) = 50.8% in revision B, not 55%. A
        CI check at one stage fails one of the revisions.
@@ -69,7 +71,7 @@ and R5-2.
        route figures for both revisions.
      - The floorplan check in CI on the synthesized netlist with a stated tolerance, and the placed figures in the run
        records.
-     - The floorplan check passes in run A2, 45.0% synthesized and 49.2% placed. Revision B not yet run
+     - The floorplan check passes in runs A2 (45.0% synthesized, 49.2% placed) and B1 (50.2% and 54.9%)
    * - DR-7 One feed point a bump uses the whole IR budget
      - 50 to 55 mW over 0.036 mm2 puts about 6 to 8 mA on a bump. Scaled from a measured grid (2.7% at 5.7 mA a
        bump), one feed point a bump gives 3.0 to 3.7% against the limit of 3%, and a sparse M7 makes it worse. This is
