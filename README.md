@@ -9,8 +9,9 @@ SystemVerilog, 9 `fakeram_256x64` and 4 `fakeregfile_128x64` macros, and about 5
 
 ## Targets and results
 
-Figures come from commit `df04835`: run A2 for the flow and the bench at that commit for the rates. Setup figures are at placement with ideal
-clocks. Figures through the macros rest on their typical-only Liberty, derated by 10%, so they are estimates.
+Figures come from commit `df04835` (run A2 and the bench at that commit) unless the source names another run; the
+runs and their commits are listed in `runs/index.rst`. Setup figures are at placement with ideal clocks. Figures
+through the macros rest on their typical-only Liberty, derated by 10%, so they are estimates.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -24,9 +25,11 @@ clocks. Figures through the macros rest on their typical-only Liberty, derated b
 | Outline | 1.6:1 at 45% | 248.400 x 155.250 um (1.600:1), 45.0% synthesized, 49.2% placed | run A2 |
 | Scan chains | 500 flops at most | 50 chains, 379 to 380 flops on `clk`, 87 on `pclk` | run A2 |
 | Signal layers | M1 to M7 | M2 to M7 by setting | run A2 |
-| Hold at FF, clock tree, routing, DRC, LVS | | not yet run | |
+| Clock tree, hold at FF | | tree built; hold met after repair with 8,644 buffers, before routing | run A3 |
+| Routing | M1 to M7, no overflow | global route without overflow, 18% of resources; detailed route not finished | run A2R |
+| DRC, LVS, routed timing | | not yet run | |
 | Static IR drop | 3% per rail | not yet run | |
-| Revision B | 0.9 of the height, same pins | not yet run | |
+| Revision B | 0.9 of the height, same pins | 248.400 x 139.590 um, 54.9% placed, +29.4 ps; all 629 pins match A | run B1 |
 
 ## What is closed and what is open
 
@@ -51,15 +54,22 @@ Closed:
 
 Open:
 
-- The clock tree, routing, GDS, the hand-off views, the full sign-off run in both modes, the IR drop and revision B.
-  `make signoff` does not exist yet.
+- Revision A's clock tree and global route are done (runs A2R and A3 in `runs/a2r-layout.rst`), and detailed
+  routing, the GDS, the hand-off views and the sign-off run of the layout are not. `make signoff` exists but has not
+  yet run whole.
+- The clock tree drives the bank tiles' probe-stage clock with a pin slew of 96.6 ps at SS, which is expected to miss
+  sign-off's 60 ps at the typical corner.
+- Hold repair after the tree inserts 8,644 buffers (A3), mostly on scan shift paths, after the chains were stitched
+  branch by branch to bring it down from 13,357.
+- The output stage's port registers are clocked about 46 ps before the mean register arrival, which costs the
+  `m_axis_tready` paths that much of their budget.
+- Revision B is placed (run B1) but has no clock tree or routing, and its sign-off configuration has not run.
+- The IR drop has not been computed. The feed points are generated (`signoff/hje_power.toml`).
 - One control mutant survives: the hold term of the closing-beat request in `hje_egress` can never act, because the
   closing beat always enters the output stage in the cycle after its request.
 - CI takes about 33 minutes, over its 20-minute aim. The flow through global placement takes 20 of them, and the
   mutants 8.
-- The first clock tree left 8,497 shift-mode hold misses on the scan inputs, because two thirds of the chain links
-  joined flops on different clock branches. The chains are now stitched branch by branch (commit 7bf2462), which is
-  not yet through a clock tree.
+- The RTL is not frozen.
 
 The design is not signed off.
 
