@@ -98,6 +98,9 @@ Revision B:
      - not run
      - 18,111
 
+The layout pictures are written by ``scripts/layout_picture.tcl`` (OpenROAD under ``xvfb-run``) and reduced to 60%
+and 64 colours with ImageMagick's ``convert``.
+
 Records:
 
 .. toctree::
