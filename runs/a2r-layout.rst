@@ -4,8 +4,9 @@ Runs A2R and A3: first clock trees and global route
 Run A2R took run A2's placed database through the project's clock tree script, timing repair at both corners and
 global route, with the stages of commit 5ddc81b (``make final`` at 8 threads, 2026-12-20). Run A3 placed the RTL again
 with the scan chains stitched branch by branch (commit 7bf2462, ``make place`` into ``build/a3``) and took it through
-the same clock tree with a hold margin of 5 ps in place of 0. Detailed routing of A2R was still running when this
-record was written, and A3 was stopped after its clock tree to free the cores for CI. Neither has a GDS yet.
+the same clock tree and global route with a hold margin of 5 ps in place of 0. Detailed routing of A2R was still
+running when this record was written, and A3 was stopped at the start of detailed routing to free the cores for CI.
+Neither has a GDS yet.
 
 Clock tree
 ----------
@@ -76,8 +77,8 @@ by branch (A3) cut those links from 12,390 to 1,541, the misses before repair fr
 and the hold buffers by a third. 8,644 hold buffers are still about 14% of the cells. The remaining misses have not yet been sorted by
 kind, so the next change waits for that count.
 
-Global route (A2R)
-------------------
+Global route
+------------
 
 .. code-block:: text
 
@@ -89,6 +90,9 @@ Global route (A2R)
    M6              628460         86825           13.82%             0 /  0 /  0
    M7              637851          1736            0.27%             0 /  0 /  0
    Total          4798645        874630           18.23%             0 /  0 /  0
+
+A3's global route also has no overflow, at 20.0% of the resources with the longer scan wiring. Its repair then met
+setup with +7.1 ps and hold with +5.0 ps against its 5 ps margin, with 597 more hold buffers.
 
 The route has no overflow and no antenna violation (ASAP7 has no antenna rules). The repair after global route met
 setup with +29.8 ps and left hold at -0.41 ps (TNS -0.89 ps), adding 1,496 hold buffers. It took 38 minutes, of which

@@ -39,7 +39,7 @@ typical-only Liberty and are estimates.
      - 18,141
 
 Clock tree and global route of revision A (detailed routing not finished). Setup and hold are the repair's own
-figures after the tree, on M5 clock wire estimates; overflow is that of global route.
+figures after global route, with global-route parasitics; overflow is that of global route.
 
 .. list-table::
    :header-rows: 1
@@ -65,13 +65,13 @@ figures after the tree, on M5 clock wire estimates; overflow is that of global r
      - 14,853
    * - A3
      - 7bf2462
-     - clock tree
-     - +19.3
+     - global route
+     - +7.1
      - 0
-     - +4.3
+     - +5.0
+     - 0
      - not run
-     - not run
-     - 8,644
+     - 9,241
 
 Revision B:
 
