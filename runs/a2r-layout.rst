@@ -91,12 +91,12 @@ Global route
    M7              637851          1736            0.27%             0 /  0 /  0
    Total          4798645        874630           18.23%             0 /  0 /  0
 
-A3's global route also has no overflow, at 20.0% of the resources with the longer scan wiring. Its repair then met
-setup with +7.1 ps and hold with +5.0 ps against its 5 ps margin, with 597 more hold buffers.
-
-The route has no overflow and no antenna violation (ASAP7 has no antenna rules). The repair after global route met
+A2R's route has no overflow and no antenna violation (ASAP7 has no antenna rules). The repair after global route met
 setup with +29.8 ps and left hold at -0.41 ps (TNS -0.89 ps), adding 1,496 hold buffers. It took 38 minutes, of which
 pin access took 13 and the hold repair 16.
+
+A3's global route also has no overflow, at 20.0% of the resources with the longer scan wiring. Its repair then met
+setup with +7.1 ps and hold with +5.0 ps against its 5 ps margin, with 597 more hold buffers.
 
 Findings for the next pass
 --------------------------
