@@ -91,7 +91,7 @@ Global route
    M7              637851          1736            0.27%             0 /  0 /  0
    Total          4798645        874630           18.23%             0 /  0 /  0
 
-A2R's route has no overflow and no antenna violation (ASAP7 has no antenna rules). The repair after global route met
+A2R's route has no overflow. ASAP7 has no antenna rules, so there is no antenna repair. The repair after global route met
 setup with +29.8 ps and left hold at -0.41 ps (TNS -0.89 ps), adding 1,496 hold buffers. It took 38 minutes, of which
 pin access took 13 and the hold repair 16.
 
