@@ -189,6 +189,7 @@ LAYOUT_CORES := 8
 CTS_SETTINGS = SKIP_CTS_REPAIR_TIMING=1 SKIP_REPORT_METRICS=1 \
   PRE_CTS_TCL=$(CURDIR)/flow/cts_prepare.tcl POST_CTS_TCL=$(CURDIR)/flow/cts_repair.tcl \
   HJE_CTS_SDC="$(LAYOUT_SDC)" HJE_MACRO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L \
+  HJE_CLOCK_SLEW_PS=60 HJE_CLOCK_SPLIT_BUFFER=BUFx4_ASAP7_75t_L \
   CTS_ARGS="-sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 -repair_clock_nets \
   -apply_ndr none -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}"
 

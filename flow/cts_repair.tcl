@@ -81,6 +81,40 @@ set_propagated_clock [all_clocks]
 # Free scan_en again, so that shift paths keep their hold repair
 unset_case_analysis [get_ports scan_en]
 
+# Give slow clock pins a buffer of their own
+# A few gated nets reach the registers of two probe stages that placement keeps about 50 um apart, and their leaf
+# buffer then drives a long wire. Each such net's pins above the slew target get a buffer at their centre.
+estimate_parasitics -placement
+set slew_target $::env(HJE_CLOCK_SLEW_PS)
+set slow_pins [dict create]
+foreach pin [all_registers -clock clk -clock_pins] {
+  if {[get_property $pin slew_max] > $slew_target} {
+    dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set split_buffer $::env(HJE_CLOCK_SPLIT_BUFFER)
+set index 0
+dict for {net_name pins} $slow_pins {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set count [llength $pins]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $split_buffer -net [get_nets $net_name] -load_pins $pins \
+    -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
+    -buffer_name clkbuf_split_$index -net_name clknet_split_$index
+  puts "Clock tree: $count pins of $net_name over $slew_target ps moved to clknet_split_$index"
+  incr index
+}
+if {$index} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # Report latency, skew and clock pin slew
 foreach corner {slow fast} {
   report_clock_latency -clocks clk -scenes $corner -digits 1
