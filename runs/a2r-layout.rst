@@ -101,9 +101,11 @@ setup with +7.1 ps and hold with +5.0 ps against its 5 ps margin, with 597 more 
 Findings for the next pass
 --------------------------
 
-- Clock-pin slew reaches 96.6 ps at SS on the probe-stage clock of the bank tiles (``u_bank_tile*.probe_clk``), where
-  four ``BUFx16f`` each drive about 28 flip-flops over about 63 um. Sign-off's limit is 60 ps at the typical corner,
-  which this is expected to miss. Smaller clusters and a slew target for the tree builder did not lower it.
+- Clock-pin slew reached 96.6 ps (A2R) and 98.2 ps (A3) at SS. Only 24 of 18,607 register clock pins were over 60 ps,
+  all registers of bank tile 2's probe stages on one leaf net spanning about 50 um. Smaller clusters, a slew target for
+  the tree builder and leaving out its dummy loads did not lower it. Since commit 48d000a, ``cts_repair.tcl`` moves
+  pins over 60 ps to a ``BUFx4`` at their centre. Run again on A3's placement, the tree then has a worst slew of
+  58.7 ps with the same latency spread and the same 2,520 hold misses before repair. That tree was not routed.
 - The port registers of the output stage are clocked about 46 ps before the mean register arrival, so the
   ``m_axis_tready`` paths lose that much of their budget. The worst func path after the tree, timed with the platform's
   clock wire estimate, is -3.9 ps on ``m_axis_tlast``.

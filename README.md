@@ -57,8 +57,8 @@ Open:
 - Revision A's clock tree and global route are done (runs A2R and A3 in `runs/a2r-layout.rst`), and detailed
   routing, the GDS, the hand-off views and the sign-off run of the layout are not. `make signoff` exists but has not
   yet run whole.
-- The clock tree drives the bank tiles' probe-stage clock with a pin slew of 96.6 ps at SS, which is expected to miss
-  sign-off's 60 ps at the typical corner.
+- The first trees had a clock-pin slew of up to 98.2 ps at SS on 24 registers of one bank tile. The tree script now
+  buffers such pins apart (58.7 ps on A3's placement), which is not yet routed or signed off.
 - Hold repair after the tree inserts 8,644 buffers (A3), mostly on scan shift paths, after the chains were stitched
   branch by branch to bring it down from 13,357.
 - The output stage's port registers are clocked about 46 ps before the mean register arrival, which costs the
