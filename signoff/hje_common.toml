@@ -58,7 +58,7 @@ reason = "each raw reset pin reaches only its two-flop reset synchronizer"
 # Core to APB
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.regs_ack", "rst_n", "u_regs.irq_level"]
+from = ["u_regs.regs_ack", "u_core_reset_sync.sync_rst_n", "u_regs.irq_level"]
 to = ["u_apb.u_ack_sync.meta_q", "u_apb.u_core_running_sync.meta_q", "u_apb.u_irq_sync.meta_q"]
 reason = "acknowledge, core reset state and interrupt level are levels that two pclk flops sample"
 
