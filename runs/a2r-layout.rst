@@ -1,12 +1,12 @@
-Runs A2R and A3: first clock trees and global route
+Runs A2R and A3: first clock trees, routing and GDS
 ===================================================
 
 Run A2R took run A2's placed database through the project's clock tree script, timing repair at both corners and
 global route, with the stages of commit 5ddc81b (``make final`` at 8 threads, 2026-12-20). Run A3 placed the RTL again
 with the scan chains stitched branch by branch (commit 7bf2462, ``make place`` into ``build/a3``) and took it through
-the same clock tree and global route with a hold margin of 5 ps in place of 0. Detailed routing of A2R was still
-running when this record was written, and A3 was stopped at the start of detailed routing to free the cores for CI.
-Neither has a GDS yet.
+the same clock tree and global route with a hold margin of 5 ps in place of 0. A2R went on through detailed
+routing, fill, the final report and the GDS. A3 was stopped at the start of detailed routing to free the cores for
+CI.
 
 Clock tree
 ----------
@@ -98,6 +98,55 @@ pin access took 13 and the hold repair 16.
 A3's global route also has no overflow, at 20.0% of the resources with the longer scan wiring. Its repair then met
 setup with +7.1 ps and hold with +5.0 ps against its 5 ps margin, with 597 more hold buffers.
 
+Detailed route and GDS (A2R)
+----------------------------
+
+Detailed routing took 70 minutes at 8 threads and ended without violations. The final report, with the flow's own
+extraction, gives the figures below. Its IR drop is the flow's vectorless estimate at SS (135 mW), not sign-off's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - A2R final
+   * - Router violations after the last iteration
+     - 0
+   * - Signal wire length, vias
+     - 509,096 um, 751,577
+   * - Cell and macro area (fill excluded), utilization
+     - 19,894 um2, 54%
+   * - Setup WS and TNS (flow's report, SS)
+     - +25.9 ps, 0
+   * - Hold WS and TNS (flow's report)
+     - -10.3 ps, -1,262 ps
+   * - Clock buffers and inverters, clock gates
+     - 2,114 and 885, 156
+   * - Flow's static IR drop, VDD and VSS (vectorless, SS)
+     - 30.3 mV (4.82%) and 33.6 mV (5.33%)
+
+.. code-block:: text
+
+       Completing 100% with 0 violations.
+   Elapsed time: 1:10:33[h:]min:sec. CPU time: user 29798.37 sys 463.00 (714%). Peak memory: 15114308KB.
+   Total wire length = 509096 um.
+   finish__timing__setup__ws 25.9421
+   finish__timing__hold__ws -10.2551
+   Percentage drop  : 4.82 %
+
+Routing added hold misses that the repair after global route did not foresee (TNS -1,262 ps). The flow's IR drop is
+over the 3% limit with its own power and feed model; sign-off's figure, from the workload's activity at the typical
+corner and the feed points of ``signoff/hje_power.toml``, decides.
+
+Sign-off on the A2R layout
+--------------------------
+
+``signoff run signoff/hje.toml -D work=build/full/orfs --only ...`` was run by groups on the final database. The
+crossings check first failed on one entry, which named the raw ``rst_n`` where the core-running synchronizer takes
+the synchronized reset; with the entry corrected (commit 57828c3) it passes.
+
+SIGNOFF_RESULTS
+
 Findings for the next pass
 --------------------------
 
@@ -116,5 +165,5 @@ Findings for the next pass
 Not checked in these runs
 -------------------------
 
-Detailed route, DRC, fill, GDS, routed timing, IR drop and the sign-off run. Both runs use typical-only macro
-Liberty, derated by 10%, so every figure through a macro is an estimate.
+For A3, everything after global route. For A2R, the sign-off checks not listed above. Both runs use typical-only
+macro Liberty, derated by 10%, so every figure through a macro is an estimate.

@@ -38,8 +38,10 @@ typical-only Liberty and are estimates.
      - not run
      - 18,141
 
-Clock tree and global route of revision A (detailed routing not finished). Setup and hold are the repair's own
-figures after global route, with global-route parasitics; overflow is that of global route.
+Clock tree, routing and GDS of revision A. For A2R, setup and hold are the flow's final report with its own
+extraction, and DRC is the router's count after its last iteration. For A3, which stopped after global route, they
+are the repair's own figures with global-route parasitics. Overflow is that of global route. The last column counts
+hold buffers.
 
 .. list-table::
    :header-rows: 1
@@ -56,12 +58,12 @@ figures after global route, with global-route parasitics; overflow is that of gl
      - Hold buffers
    * - A2R
      - 5ddc81b
-     - global route
-     - +29.8
+     - GDS
+     - +25.9
      - 0
-     - -0.41
+     - -10.3
      - 0
-     - not run
+     - 0
      - 14,853
    * - A3
      - 7bf2462

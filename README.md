@@ -26,8 +26,9 @@ through the macros rest on their typical-only Liberty, derated by 10%, so they a
 | Scan chains | 500 flops at most | 50 chains, 379 to 380 flops on `clk`, 87 on `pclk` | run A2 |
 | Signal layers | M1 to M7 | M2 to M7 by setting | run A2 |
 | Clock tree, hold at FF | | tree built; hold met after repair with 8,644 buffers, before routing | run A3 |
-| Routing | M1 to M7, no overflow | global route without overflow, 18% of resources; detailed route not finished | run A2R |
-| DRC, LVS, routed timing | | not yet run | |
+| Routing | M1 to M7 | no global-route overflow (18% of resources), no router violations | run A2R |
+| Routed timing at SS, flow's extraction | 1.0 GHz | setup +25.9 ps; hold -10.3 ps, TNS -1,262 ps | run A2R |
+| DRC, LVS | | see `runs/a2r-layout.rst` | run A2R |
 | Static IR drop | 3% per rail | not yet run | |
 | Revision B | 0.9 of the height, same pins | 248.400 x 139.590 um, 54.9% placed, +29.4 ps; all 629 pins match A | run B1 |
 
@@ -54,9 +55,9 @@ Closed:
 
 Open:
 
-- Revision A's clock tree and global route are done (runs A2R and A3 in `runs/a2r-layout.rst`), and detailed
-  routing, the GDS, the hand-off views and the sign-off run of the layout are not. `make signoff` exists but has not
-  yet run whole.
+- Revision A reached a GDS once (run A2R in `runs/a2r-layout.rst`: no router violations, setup +25.9 ps, hold
+  -10.3 ps with TNS -1,262 ps after routing). The sign-off command has been run on it group by group, not whole, and
+  the hand-off views are not built. `make signoff` exists but has not yet run whole.
 - The first trees had a clock-pin slew of up to 98.2 ps at SS on 24 registers of one bank tile. The tree script now
   buffers such pins apart (58.7 ps on A3's placement), which is not yet routed or signed off.
 - Hold repair after the tree inserts 8,644 buffers (A3), mostly on scan shift paths, after the chains were stitched
