@@ -145,7 +145,65 @@ Sign-off on the A2R layout
 crossings check first failed on one entry, which named the raw ``rst_n`` where the core-running synchronizer takes
 the synchronized reset; with the entry corrected (commit 57828c3) it passes.
 
-SIGNOFF_RESULTS
+Each group ran in its own session with its own output folder. Figures are sign-off's, with its own extraction and
+5% derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Check
+     - Verdict
+     - Figure or finding
+   * - size, structure
+     - pass
+     - 55,825 cells in the synthesized netlist
+   * - crossings
+     - pass
+     - after the entry was corrected (6 of 6 items)
+   * - gatesim
+     - pass
+     - all 12 bench runs on the synthesized and the final netlist, 24 of 24 items
+   * - placement, macros, grid, routing
+     - pass
+     - die 38,564 um2, core 36,839 um2, signal wire 509,100 um; antenna not applicable
+   * - parasitics, corners
+     - pass
+     -
+   * - power
+     - pass
+     - 4 of 4 items
+   * - lvs
+     - pass
+     - 7 of 7 items
+   * - slack, setup
+     - pass
+     - func +25.7 ps at SS, +136 ps at TT, +196 ps at FF
+   * - slack, hold
+     - fail
+     - -0.8 ps at SS (1 endpoint), -6.1 ps at TT (11), -9.7 ps at FF (734 endpoints, 1.09 ns in all), mostly scan
+       inputs, in both modes
+   * - electrical
+     - fail
+     - 11 to 23 pins over the Liberty slew limit of 0.32 ns (worst 0.339 ns at SS), and the 49 ``clk`` ``scan_out``
+       ports driven straight from a flop with no port buffer
+   * - clocks, sdc, constrained, exceptions, ir, drc
+     - not finished
+     - still running when this record was written
+
+.. code-block:: text
+
+   FAIL  slack        42 of 48 items passed, 990 s
+           fail hold/func/FF: -0.009741 ns (at least 0), scan_in[8] to u_scatter.g_stage[3].tuple_q[12]$_DFF_P_/SI;
+                734 of 38675 endpoints miss, by 1.091 ns in all
+   FAIL  electrical   6 of 13 items passed, 979 s
+           fail slew/func/SS: 11 pins over; worst place8358/A 0.3388 ns (at most 0.32)
+           fail port_buffers: 49 ports meet logic with no buffer or pad between: scan_out[0], ...
+   PASS  gatesim      24 of 24 items passed, 1004 s
+   PASS  lvs          7 of 7 items passed, 422 s
+
+The misses stand in ``signoff/pending``. The hold misses call for a hold ECO on the routed database, the slew misses
+for a repair after routing, and the ``scan_out`` ports for a port buffer that the scan stitch keeps.
 
 Findings for the next pass
 --------------------------
