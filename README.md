@@ -27,8 +27,10 @@ through the macros rest on their typical-only Liberty, derated by 10%, so they a
 | Signal layers | M1 to M7 | M2 to M7 by setting | run A2 |
 | Clock tree, hold at FF | | tree built; hold met after repair with 8,644 buffers, before routing | run A3 |
 | Routing | M1 to M7 | no global-route overflow (18% of resources), no router violations | run A2R |
-| Routed timing at SS, flow's extraction | 1.0 GHz | setup +25.9 ps; hold -10.3 ps, TNS -1,262 ps | run A2R |
-| DRC, LVS | | see `runs/a2r-layout.rst` | run A2R |
+| Routed setup, sign-off | 1.0 GHz at SS | +25.7 ps at SS, +136 ps at TT, +196 ps at FF | run A2R, signoff |
+| Routed hold, sign-off | SS and FF | -0.8 ps at SS, -9.7 ps at FF on 734 endpoints (pending) | run A2R, signoff |
+| LVS, gate-level simulation | pass | pass, 24 of 24 gatesim items | run A2R, signoff |
+| DRC | no class beyond a stock block's | not finished | run A2R, signoff |
 | Static IR drop | 3% per rail | not yet run | |
 | Revision B | 0.9 of the height, same pins | 248.400 x 139.590 um, 54.9% placed, +29.4 ps; all 629 pins match A | run B1 |
 
@@ -55,9 +57,12 @@ Closed:
 
 Open:
 
-- Revision A reached a GDS once (run A2R in `runs/a2r-layout.rst`: no router violations, setup +25.9 ps, hold
-  -10.3 ps with TNS -1,262 ps after routing). The sign-off command has been run on it group by group, not whole, and
-  the hand-off views are not built. `make signoff` exists but has not yet run whole.
+- Revision A reached a GDS once (run A2R in `runs/a2r-layout.rst`). The sign-off command, run on it group by group
+  and not whole, passes gate-level simulation of all 12 runs on both netlists, LVS, routing, placement, grid, power,
+  structure and crossings, and setup (+25.7 ps at SS). Hold misses by up to 9.7 ps at FF on 734 endpoints, mostly
+  scan inputs, up to 23 pins exceed the 0.32 ns slew limit, and the `scan_out` ports have no port buffer; these stand
+  in `signoff/pending`. DRC, IR drop and the clock, SDC and exception checks had not finished when this was written.
+  The hand-off views are not built, and `make signoff` has not yet run whole.
 - The first trees had a clock-pin slew of up to 98.2 ps at SS on 24 registers of one bank tile. The tree script now
   buffers such pins apart (58.7 ps on A3's placement), which is not yet routed or signed off.
 - Hold repair after the tree inserts 8,644 buffers (A3), mostly on scan shift paths, after the chains were stitched
