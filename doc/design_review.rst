@@ -23,8 +23,8 @@ and R5-2.
        gives 6 + k with two spare stages. The outward crossing register now takes one, so L = 7 + k, at most 10.
      - The workload run's ``probe_latency_cycles`` on RTL and on both revisions' final netlists, and a directed run with
        full probe beats right after the second build pass.
-     - RTL: passes. The workload run measures L = 10, and the latency run checks 7 + k for each key. Netlists not
-       yet run
+     - Passes on the RTL, where the workload run measures L = 10 and the latency run checks 7 + k for each key, and on
+       revision A's synthesized and final netlists (gate-level simulation, run A2R). Revision B's netlist not yet run
    * - DR-2 Registered port handshakes
      - Seen only through a port flop, a one-cycle drop of ``m_axis_tready`` let the next result overwrite an unsent one,
        and waiting for the flop halved the rate. ``s_axis_tready`` could not see ``s_axis_tlast``, so the first probe
