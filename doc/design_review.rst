@@ -80,7 +80,7 @@ and R5-2.
      - Each 16 um pad feeds all M9 straps of its rail under it. A regular M7 mesh and wide M8 and M9 straps carry the
        current. The grid script fixes pitches and widths.
      - Sign-off's ``ir`` check on both revisions, with the drop of each rail in a run record.
-     - not yet run
+     - Fails in run A2R: 7.1% on VDD and 4.8% on VSS at 100.5 mW, twice the estimate. Listed as pending
    * - DR-8 Second-pass check misses a changed bucket mix
      - Lane 0 carries buckets {10, 12} in the first pass and {11, 11} in the second, with equal count and equal bucket
        sum. Its tuples overwrite lane 1's slot in bucket 11 and the first slot of bucket 12, with no error.

@@ -187,7 +187,11 @@ Each group ran in its own session with its own output folder. Figures are sign-o
      - fail
      - 11 to 23 pins over the Liberty slew limit of 0.32 ns (worst 0.339 ns at SS), and the 49 ``clk`` ``scan_out``
        ports driven straight from a flop with no port buffer
-   * - clocks, sdc, constrained, exceptions, ir, drc
+   * - ir
+     - fail
+     - 7.13% on VDD (49.9 mV at the count memory of lane 0) and 4.77% on VSS, at 100.5 mW from the workload's
+       activity, against 3%
+   * - clocks, sdc, constrained, exceptions, drc
      - not finished
      - still running when this record was written
 
@@ -201,6 +205,10 @@ Each group ran in its own session with its own output folder. Figures are sign-o
            fail port_buffers: 49 ports meet logic with no buffer or pad between: scan_out[0], ...
    PASS  gatesim      24 of 24 items passed, 1004 s
    PASS  lvs          7 of 7 items passed, 422 s
+
+The IR drop is worst at the west edge, where the count memories sit and where, at the worst-case bump origin of
+``scripts/power_sources.py``, two VDD bumps cover no VDD strap. The workload draws 100.5 mW, about twice the 50 to
+55 mW that the grid was sized for (estimate).
 
 The misses stand in ``signoff/pending``. The hold misses call for a hold ECO on the routed database, the slew misses
 for a repair after routing, and the ``scan_out`` ports for a port buffer that the scan stitch keeps.

@@ -31,7 +31,7 @@ through the macros rest on their typical-only Liberty, derated by 10%, so they a
 | Routed hold, sign-off | SS and FF | -0.8 ps at SS, -9.7 ps at FF on 734 endpoints (pending) | run A2R, signoff |
 | LVS, gate-level simulation | pass | pass, 24 of 24 gatesim items | run A2R, signoff |
 | DRC | no class beyond a stock block's | not finished | run A2R, signoff |
-| Static IR drop | 3% per rail | not yet run | |
+| Static IR drop | 3% per rail | 7.1% VDD, 4.8% VSS at 100.5 mW (pending) | run A2R, signoff |
 | Revision B | 0.9 of the height, same pins | 248.400 x 139.590 um, 54.9% placed, +29.4 ps; all 629 pins match A | run B1 |
 
 ## What is closed and what is open
@@ -61,7 +61,7 @@ Open:
   and not whole, passes gate-level simulation of all 12 runs on both netlists, LVS, routing, placement, grid, power,
   structure and crossings, and setup (+25.7 ps at SS). Hold misses by up to 9.7 ps at FF on 734 endpoints, mostly
   scan inputs, up to 23 pins exceed the 0.32 ns slew limit, and the `scan_out` ports have no port buffer; these stand
-  in `signoff/pending`. DRC, IR drop and the clock, SDC and exception checks had not finished when this was written.
+  in `signoff/pending`. DRC and the clock, SDC and exception checks had not finished when this was written.
   The hand-off views are not built, and `make signoff` has not yet run whole.
 - The first trees had a clock-pin slew of up to 98.2 ps at SS on 24 registers of one bank tile. The tree script now
   buffers such pins apart (58.7 ps on A3's placement), which is not yet routed or signed off.
@@ -70,7 +70,8 @@ Open:
 - The output stage's port registers are clocked about 46 ps before the mean register arrival, which costs the
   `m_axis_tready` paths that much of their budget.
 - Revision B is placed (run B1) but has no clock tree or routing, and its sign-off configuration has not run.
-- The IR drop has not been computed. The feed points are generated (`signoff/hje_power.toml`).
+- The IR drop misses: 7.1% on VDD and 4.8% on VSS against 3% (run A2R), with 100.5 mW at the workload, about twice
+  the estimate that sized the grid.
 - One control mutant survives: the hold term of the closing-beat request in `hje_egress` can never act, because the
   closing beat always enters the output stage in the cycle after its request.
 - CI takes about 33 minutes, over its 20-minute aim. The flow through global placement takes 20 of them, and the
