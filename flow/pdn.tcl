@@ -7,13 +7,11 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Sizing, per rail at 0.70 V (the power corner)
-# The block draws 50 to 55 mW, about 79 mA, or 2.2 uA/um2 over the core; the limit is 3% (21 mV).
-# Bumps of 16 um on a 40 um grid alternate the rails, so each feeds about 3,200 um2 and 7 mA.
-# Every layer is near 0.4 ohm/sq. M8 and M9 straps of 1.6 um at 12 um per rail form a sheet of
-# 0.4 * 12 / 1.6 = 3 ohm/sq, whose spreading from a 16 um pad gives 7 mA / (2 pi) * 3 * (ln(32 / 8) - 0.5) = 3 mV.
-# M7 straps of 0.544 um at 10.8 um per rail drop 0.3 mV between M8 straps, M6 and M5 at 5.4 um add 0.4 mV,
-# and the M1 and M2 rails between M5 straps 0.1 mV, so the grid drops about 4 mV (0.6%) against 21 mV.
-# M9 straps at 12 um put both rails under every 16 um pad wherever the bumps fall.
+# The workload draws about 100 mW, 143 mA, of which the 13 memories take 82 mW by their Liberty views; the limit is
+# 3% (21 mV). Bumps of 16 um on a 40 um grid alternate the rails, so each feeds about 3,200 um2 and 12 mA.
+# Every layer is near 0.4 ohm/sq. M8 and M9 straps of 1.6 um at 8 um per rail form a sheet of
+# 0.4 * 8 / 1.6 = 2 ohm/sq under each rail, and every pad covers two straps of its rail over their 16 um,
+# wherever the bumps fall, the die's edges included. Cuts are 6 to 12 ohm each, so each crossing carries an array.
 
 # Core grid, with block pins on M9
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -30,8 +28,8 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 
 # Wide M8 and M9 straps, power only
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 3.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.4 -pitch 12.0 -offset 3.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
 
 # Vias
 # V6 and V7 cuts need 0.078 um pitch and V8 cuts 0.114 um, wider than the generator's arrays, to meet the

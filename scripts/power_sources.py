@@ -22,6 +22,7 @@ def parse_arguments():
     parser.add_argument("--origin", type=float, nargs=2, metavar=("X", "Y"),
                         help="centre of one VDD bump in um from the die's lower left corner (default: the worst case)")
     parser.add_argument("--step", type=float, default=0.5, help="step of the origin search in um")
+    parser.add_argument("--point-step", type=float, default=2.0, help="spacing of feed points along a strap in um")
     return parser.parse_args()
 
 
@@ -62,19 +63,25 @@ def read_straps(block, layer_name):
     return straps
 
 
-def feed_points(x, y, straps, half_pad):
-    """Points on the centre lines of the straps whose centre lies under the pad at (x, y)."""
+def feed_points(x, y, straps, half_pad, step):
+    """Points along the centre lines of the straps whose centre lies under the pad at (x, y), about step apart."""
+    # The pad touches each strap over its whole width, so the points spread along the overlap rather than at its middle
     points = []
     for across, low, high, vertical in straps:
         pad_across, pad_along = (x, y) if vertical else (y, x)
         if abs(across - pad_across) > half_pad or pad_along + half_pad < low or pad_along - half_pad > high:
             continue
-        along = round(min(max(pad_along, low), high), 3)
-        points.append((across, along) if vertical else (along, across))
+        start = max(low, pad_along - half_pad) + step / 2
+        end = min(high, pad_along + half_pad) - step / 2
+        count = max(1, int(math.floor((end - start) / step + 1e-9)) + 1)
+        for index in range(count):
+            along = start + (end - start) * (index / (count - 1) if count > 1 else 0.5)
+            along = round(min(max(along, low), high), 3)
+            points.append((across, along) if vertical else (along, across))
     return points
 
 
-def lay_bumps(origin, die, straps, pitch, half_pad):
+def lay_bumps(origin, die, straps, pitch, half_pad, step):
     """Bumps whose centre lies on the die, each as (rail, x, y, points); the bump at the origin is VDD."""
     # Bumps centred off the die are left out even where their pads reach the straps, to stay on the safe side
     x_low, y_low, x_high, y_high = die
@@ -88,7 +95,7 @@ def lay_bumps(origin, die, straps, pitch, half_pad):
             x = round(origin[0] + column * pitch, 3)
             y = round(origin[1] + row * pitch, 3)
             rail = RAILS[(column + row) % 2]
-            bumps.append((rail, x, y, feed_points(x, y, straps[rail], half_pad)))
+            bumps.append((rail, x, y, feed_points(x, y, straps[rail], half_pad, step)))
             row += 1
         column += 1
     return bumps
@@ -115,14 +122,14 @@ def rail_figures(bumps, rail):
     return len(fed), sum(len(bump[3]) for bump in fed)
 
 
-def worst_origin(die, core, straps, pitch, half_pad, step):
+def worst_origin(die, core, straps, pitch, half_pad, step, point_step):
     """Origin that leaves the weaker rail with the fewest fed bumps, then points, then the widest gap."""
     # Search over two pitches in x and one in y, over which the checkerboard repeats with VDD at the origin
     counted = []
     for row in range(int(round(pitch / step))):
         for column in range(int(round(2 * pitch / step))):
             origin = (die[0] + column * step, die[1] + row * step)
-            bumps = lay_bumps(origin, die, straps, pitch, half_pad)
+            bumps = lay_bumps(origin, die, straps, pitch, half_pad, point_step)
             counted.append((min(rail_figures(bumps, rail) for rail in RAILS), origin, bumps))
     fewest = min(counts for counts, _, _ in counted)
 
@@ -188,10 +195,10 @@ def main():
         print(f"Bump grid origin fixed at x {origin[0]:.3f} y {origin[1]:.3f} um")
     else:
         print(f"Searching the bump grid origin in steps of {arguments.step:g} um")
-        origin, gap = worst_origin(die, core, straps, arguments.pitch, half_pad, arguments.step)
+        origin, gap = worst_origin(die, core, straps, arguments.pitch, half_pad, arguments.step, arguments.point_step)
         print(f"Worst-case origin at x {origin[0]:.3f} y {origin[1]:.3f} um, "
               f"core points up to {gap:.1f} um from the nearest feed of their rail")
-    bumps = lay_bumps(origin, die, straps, arguments.pitch, half_pad)
+    bumps = lay_bumps(origin, die, straps, arguments.pitch, half_pad, arguments.point_step)
 
     # Report each rail
     print(f"{'rail':6}{'bumps':>7}{'fed':>6}{'unfed':>7}{'points':>8}")
