@@ -67,9 +67,19 @@ proc stitch {block flops chain} {
     $buffer_input disconnect
     $buffer_input connect $previous
   } else {
+    # The flow's port buffering skipped the tied port, so give it the same buffer as the other outputs
     set tie_net $old_net
     $port disconnect
-    $port connect $previous
+    set port_net [odb::dbNet_create $block scan_out_port_$chain]
+    $port connect $port_net
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_out_buffer_$chain]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - 2000)}] \
+      [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - 2000)}]
+    $buffer setPlacementStatus PLACED
   }
   if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
     set loads 0
