@@ -173,6 +173,11 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 puts "Clock tree: [sta::endpoint_violation_count min] hold violations before repair"
 
+# Free the kit's delay cells for hold repair
+# The platform bars every fractional-drive cell, the HB delay cells too, which left hold repair a plain buffer of a
+# few ps at FF for each step.
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
 # Repair setup and hold at both corners
 # Scan neighbours sit on different leaves and clock gates, so shift paths take more hold buffers than the default
 # cap of a fifth of the instances.
