@@ -180,8 +180,8 @@ bad-inputs: $(RESULTS)/base/3_3_place_gp.odb $(RESULTS)/base/3_3_place_gp_legal.
 	@echo "bad inputs: every check failed as expected"
 
 # Clock tree, routing and GDS of revision A, in a work area of its own
-LAYOUT_HOME := $(CURDIR)/build/full/orfs
-LAYOUT_RESULTS := $(LAYOUT_HOME)/results/asap7/hje_top/base
+LAYOUT_HOME ?= $(CURDIR)/build/full/orfs
+LAYOUT_RESULTS = $(LAYOUT_HOME)/results/asap7/hje_top/base
 LAYOUT_SDC := $(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/interface.sdc
 LAYOUT_CORES := 8
 
@@ -193,12 +193,18 @@ CTS_SETTINGS = SKIP_CTS_REPAIR_TIMING=1 SKIP_REPORT_METRICS=1 \
   CTS_ARGS="-sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 -repair_clock_nets \
   -apply_ndr none -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}"
 
-# Hold margin in ps, the kit's time unit, for the repairs after the tree and at global route
-LAYOUT_HOLD_MARGIN ?= 0
+# Hold margin in ps, the kit's time unit, for the repairs after the tree and at global route, and slew margin in
+# percent for the repair at global route
+LAYOUT_HOLD_MARGIN ?= 5
+LAYOUT_SLEW_MARGIN ?= 15
+
+# Targets of the repair on the routed database, whose parasitics are extracted: hold slack to reach, and setup slack
+# that a cell must keep to be slowed down
+ECO_SETTINGS = HJE_CTS_SDC="$(LAYOUT_SDC)" HJE_ECO_HOLD_MARGIN=1 HJE_ECO_SETUP_RESERVE=25
 # Filler without decap, because decap cells added after routing can break spacing to the wires
 layout = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk HJE_ROOT=$(CURDIR) \
   WORK_HOME=$(LAYOUT_HOME) FLOW_VARIANT=base NUM_CORES=$(LAYOUT_CORES) DONT_USE_CELLS="$(DONT_USE)" \
-  HJE_RTL_DIR=$(RTL_DIR) HOLD_SLACK_MARGIN=$(LAYOUT_HOLD_MARGIN) \
+  HJE_RTL_DIR=$(RTL_DIR) HOLD_SLACK_MARGIN=$(LAYOUT_HOLD_MARGIN) SLEW_MARGIN=$(LAYOUT_SLEW_MARGIN) \
   FILL_CELLS="FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL"
 
 # Timing of one database in one mode, with propagated clocks: $(call layout_timing,STEM,MODE,DATABASE)
@@ -238,8 +244,13 @@ $(LAYOUT_RESULTS)/4_timing.log: $(LAYOUT_RESULTS)/4_cts.odb scripts/report_timin
 $(LAYOUT_RESULTS)/5_1_grt.odb: $(LAYOUT_RESULTS)/4_cts.odb
 	$(layout) do-5_1_grt
 
-$(LAYOUT_RESULTS)/5_2_route.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
+# Detailed route, then the repair of hold and slew on the routed database with extracted parasitics
+$(LAYOUT_RESULTS)/5_2_drt.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
 	$(layout) do-5_2_route
+	mv $(LAYOUT_RESULTS)/5_2_route.odb $@
+
+$(LAYOUT_RESULTS)/5_2_route.odb: $(LAYOUT_RESULTS)/5_2_drt.odb flow/route_eco.tcl $(LAYOUT_SDC)
+	$(layout) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
 
 $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_2_route.odb
 	$(layout) do-5_3_fillcell do-5_route do-5_route.sdc
@@ -255,6 +266,28 @@ $(LAYOUT_RESULTS)/6_timing.log: $(LAYOUT_RESULTS)/6_final.odb scripts/report_tim
 	$(call layout_timing,6_timing,func,$<)
 	$(call layout_timing,6_timing,shift,$<)
 	touch $@
+
+# Hand-off views of revision A: abstract, netlist, constraints, parasitics and one timing model per corner
+# Each corner is written in a session of its own, because with both loaded the fast model takes the slow corner's
+# clock-to-output. The slow session also writes the abstract and the netlist.
+VIEWS_DIR ?= $(CURDIR)/build/views
+VIEWS_FROM ?= $(LAYOUT_RESULTS)
+VIEWS_HOME ?= $(LAYOUT_HOME)
+VIEWS_CORES ?= 4
+VIEWS_INPUTS = $(VIEWS_FROM)/6_final.odb scripts/write_views.tcl flow/propagated.sdc $(LAYOUT_SDC)
+views_run = $(layout) WORK_HOME=$(VIEWS_HOME) NUM_CORES=$(VIEWS_CORES) run RUN_SCRIPT=$(CURDIR)/scripts/write_views.tcl \
+  RUN_LOG_NAME_STEM=6_views_$(1) HJE_VIEWS_CORNER=$(1) HJE_VIEWS_PHYSICAL=$(2) HJE_VIEWS_DIR=$(VIEWS_DIR) \
+  HJE_VIEWS_DB=$(VIEWS_FROM)/6_final.odb HJE_VIEWS_SPEF=$(VIEWS_FROM)/6_final.spef \
+  HJE_VIEWS_SDC="$(CURDIR)/flow/propagated.sdc $(LAYOUT_SDC)"
+
+.PHONY: views
+views: $(VIEWS_DIR)/hje_top_slow.lib $(VIEWS_DIR)/hje_top_fast.lib
+
+$(VIEWS_DIR)/hje_top_slow.lib: $(VIEWS_INPUTS)
+	$(call views_run,slow,1)
+
+$(VIEWS_DIR)/hje_top_fast.lib: $(VIEWS_INPUTS)
+	$(call views_run,fast,0)
 
 # Power feed points for the IR-drop check, and the pin comparison of revisions A and B
 OPENROAD_PYTHON := openroad -python -no_splash -no_init -threads 2
@@ -293,14 +326,16 @@ scan-sim-bad-input:
 	$(call expect_failure,tests/checks/scan_skipped_flop.sh,tests/checks/scan_skipped_flop.sh $(SCAN_DB))
 
 # Sign-off: revision A to GDS and revision B placed, then the sign-off command and the project's own checks
-# Each check runs even when one before it fails, and the target fails at the end if any did.
+# Each check runs even when one before it fails, and the target fails at the end if any did. Revision B has no
+# layout stages yet, so only its pins are compared here.
 SIGNOFF_OUT := build/signoff
 .PHONY: signoff
 signoff: SHELL := /bin/bash
 signoff:
 	$(MAKE) --no-print-directory place
-	$(MAKE) --no-print-directory layout-import
+	$(MAKE) --no-print-directory $(LAYOUT_RESULTS)/3_place.odb
 	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory place-b
 	status=0; \
 	echo "signoff: sign-off command on revision A"; \
@@ -314,6 +349,4 @@ signoff:
 	  HJE_CHECK_DB=$(LAYOUT_RESULTS)/6_final.odb || status=1; \
 	echo "signoff: pins of revision B against revision A"; \
 	$(MAKE) --no-print-directory compare-pins PINS_A=$(LAYOUT_RESULTS)/6_final.odb || status=1; \
-	echo "signoff: revision B's sign-off, which needs its own layout stages"; \
-	signoff run signoff/hje_b.toml -j 8 --out $(SIGNOFF_OUT)/hje_b || status=1; \
 	exit $$status

@@ -1,0 +1,152 @@
+# Routed-database repair by threshold voltage
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_drt.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+
+# Read the constraints as after the tree, with scan_en free
+set ::clock_tree_built 1
+foreach file $::env(HJE_CTS_SDC) {
+  read_sdc $file
+}
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+
+# Extract once and read the result at each corner
+# The flow's final report reads one SPEF for both corners, which leaves fast-corner hold a few ps off.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/5_2_route.spef
+write_spef $spef
+
+# A swapped cell loses the parasitics of its nets, so they are read again after each change
+proc read_parasitics {spef} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}
+read_parasitics $spef
+
+proc report_state {label} {
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  puts [format "Route ECO: %s, %d setup and %d hold violations, %d slew violations" $label \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] [sta::max_slew_violation_count]]
+}
+report_state "before repair"
+
+# Same cell in another threshold voltage
+# The LVT, RVT and SLVT cells of one function share their footprint and pins, so a swap keeps every wire and the
+# routed database needs no new routing. Hold and slew are repaired this way, since new buffers would mean
+# routing the block again.
+proc vt_twin {inst vt} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem current]} {
+    return ""
+  }
+  if {$current eq $vt} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster $stem$vt]
+  if {$twin eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+
+# Clock buffers, inverters and gates stay as built; registers may move, since their clock-to-output is data timing
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Slow the short paths down
+# Each pass takes the worst hold path to every failing endpoint and moves its data cells to RVT, the slowest flavour,
+# wherever the setup slack through the cell keeps the stated reserve.
+set hold_target $::env(HJE_ECO_HOLD_MARGIN)
+set setup_reserve $::env(HJE_ECO_SETUP_RESERVE)
+set swapped_hold 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set paths [find_timing_paths -path_delay min -slack_max $hold_target -group_path_count 100000 \
+    -endpoint_path_count 1]
+  if {![llength $paths]} {
+    break
+  }
+  # Collect every path's data cells first, because a swap frees the paths found before it
+  set candidates [dict create]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        dict set candidates [get_full_name $pin] 1
+      }
+    }
+  }
+  set endpoints [llength $paths]
+  unset paths
+  set count 0
+  foreach pin_name [dict keys $candidates] {
+    set pin [get_pins $pin_name]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[drives_clock $inst]} {
+      continue
+    }
+    set twin [vt_twin $inst R]
+    if {$twin eq "" || [get_property $pin slack_max] < $setup_reserve} {
+      continue
+    }
+    replace_cell [get_cells -of_objects $pin] [lindex [get_lib_cells */[$twin getName]] 0]
+    incr count
+  }
+  read_parasitics $spef
+  puts "Route ECO: hold pass $pass, $endpoints endpoints under $hold_target ps, $count cells moved to RVT"
+  incr swapped_hold $count
+  if {!$count} {
+    break
+  }
+}
+
+# Speed up the drivers of slow transitions
+# Each net with a pin over its slew limit gets its driver in SLVT, the strongest flavour, where hold allows.
+set swapped_slew 0
+with_output_to_variable slew_report {
+  report_check_types -max_slew -violators -digits 3
+}
+set slow_nets [dict create]
+foreach line [split $slew_report "\n"] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \(VIOLATED\)} $line -> pin_name slack]} {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    set net_name [get_full_name $net]
+    if {![dict exists $slow_nets $net_name] || $slack < [dict get $slow_nets $net_name]} {
+      dict set slow_nets $net_name $slack
+    }
+  }
+}
+dict for {net_name slack} $slow_nets {
+  set driver [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    puts "Route ECO: $net_name is [format %.1f [expr {-$slack}]] ps over its slew limit and has no single driver"
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+  set twin [vt_twin $inst SL]
+  if {$twin eq "" || [drives_clock $inst] || [get_property $driver slack_min] < $hold_target} {
+    puts "Route ECO: $net_name is [format %.1f [expr {-$slack}]] ps over its slew limit, driver [[$inst getMaster] getName] left"
+    continue
+  }
+  replace_cell [get_cells -of_objects $driver] [lindex [get_lib_cells */[$twin getName]] 0]
+  incr swapped_slew
+}
+read_parasitics $spef
+puts "Route ECO: $swapped_hold cells moved to RVT for hold, $swapped_slew drivers moved to SLVT for slew"
+
+report_state "after repair"
+report_check_types -max_slew -violators -digits 1
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
