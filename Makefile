@@ -207,9 +207,9 @@ layout = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/fl
   HJE_RTL_DIR=$(RTL_DIR) HOLD_SLACK_MARGIN=$(LAYOUT_HOLD_MARGIN) SLEW_MARGIN=$(LAYOUT_SLEW_MARGIN) \
   FILL_CELLS="FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL"
 
-# Timing of one database in one mode, with propagated clocks: $(call layout_timing,STEM,MODE,DATABASE)
+# Timing of one database in one mode, with propagated clocks: $(call layout_timing,STEM,MODE,DATABASE[,SPEF])
 layout_timing = $(layout) run RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=$(1)_$(2) \
-  HJE_REPORT_DB=$(3) HJE_REPORT_MODE=$(2) \
+  HJE_REPORT_DB=$(3) HJE_REPORT_MODE=$(2) HJE_REPORT_SPEF=$(4) \
   HJE_REPORT_SDC="$(CURDIR)/flow/propagated.sdc $(CURDIR)/constraints/$(2).sdc $(CURDIR)/constraints/interface.sdc"
 
 .PHONY: cts route final layout-import
@@ -263,8 +263,8 @@ $(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_final.odb
 
 $(LAYOUT_RESULTS)/6_timing.log: $(LAYOUT_RESULTS)/6_final.odb scripts/report_timing.tcl flow/propagated.sdc \
   constraints/func.sdc constraints/shift.sdc constraints/interface.sdc
-	$(call layout_timing,6_timing,func,$<)
-	$(call layout_timing,6_timing,shift,$<)
+	$(call layout_timing,6_timing,func,$<,$(LAYOUT_RESULTS)/6_final.spef)
+	$(call layout_timing,6_timing,shift,$<,$(LAYOUT_RESULTS)/6_final.spef)
 	touch $@
 
 # Hand-off views of revision A: abstract, netlist, constraints, parasitics and one timing model per corner

@@ -1,4 +1,4 @@
-# Placed timing report
+# Timing report of one database in one mode
 
 # Load libraries, the database and the mode's constraints
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -11,8 +11,16 @@ foreach file $::env(HJE_REPORT_SDC) {
 source $::env(LAYER_PARASITICS_FILE)
 puts "Timing of $::env(HJE_REPORT_DB) in mode $::env(HJE_REPORT_MODE)"
 
-# Estimate wires from placement
-estimate_parasitics -placement
+# Extracted parasitics at each corner for a routed database, else wires estimated from placement
+if {[env_var_exists_and_non_empty HJE_REPORT_SPEF]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(HJE_REPORT_SPEF)
+  }
+  puts "Parasitics from $::env(HJE_REPORT_SPEF) at both corners"
+} else {
+  estimate_parasitics -placement
+  puts "Parasitics estimated from placement"
+}
 
 # Summarize setup and hold over both corners
 report_worst_slack -max -digits 1
