@@ -249,8 +249,9 @@ $(LAYOUT_RESULTS)/5_2_drt.odb: $(LAYOUT_RESULTS)/5_1_grt.odb
 	$(layout) do-5_2_route
 	mv $(LAYOUT_RESULTS)/5_2_route.odb $@
 
-$(LAYOUT_RESULTS)/5_2_route.odb: $(LAYOUT_RESULTS)/5_2_drt.odb flow/route_eco.tcl $(LAYOUT_SDC)
+$(LAYOUT_RESULTS)/5_2_route.odb: $(LAYOUT_RESULTS)/5_2_drt.odb flow/route_eco.tcl flow/route_eco_apply.tcl $(LAYOUT_SDC)
 	$(layout) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	$(layout) run RUN_SCRIPT=$(CURDIR)/flow/route_eco_apply.tcl RUN_LOG_NAME_STEM=5_2_route_eco_apply
 
 $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_2_route.odb
 	$(layout) do-5_3_fillcell do-5_route do-5_route.sdc

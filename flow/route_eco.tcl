@@ -34,6 +34,10 @@ proc report_state {label} {
     [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] [sta::max_slew_violation_count]]
 }
 report_state "before repair"
+set original [dict create]
+foreach inst [$block getInsts] {
+  dict set original [$inst getName] [[$inst getMaster] getName]
+}
 
 # Same cell in another threshold voltage
 # The LVT, RVT and SLVT cells of one function share their footprint and pins, so a swap keeps every wire and the
@@ -149,4 +153,17 @@ report_state "after repair"
 report_check_types -max_slew -violators -digits 1
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end -digits 1
 
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+# Write the swaps for flow/route_eco_apply.tcl
+# Extraction drops the router's patches from what the database writes out, so the routed database is saved from a
+# session of its own that reads it afresh and only swaps the masters.
+set swaps [open $::env(RESULTS_DIR)/5_2_route_swaps.tcl w]
+set count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master ne [dict get $original [$inst getName]]} {
+    puts $swaps [list swap [$inst getName] $master]
+    incr count
+  }
+}
+close $swaps
+puts "Route ECO: $count swaps written"
