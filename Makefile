@@ -330,6 +330,8 @@ scan-sim-bad-input:
 # Each check runs even when one before it fails, and the target fails at the end if any did. Revision B has no
 # layout stages yet, so only its pins are compared here.
 SIGNOFF_OUT := build/signoff
+# --record after a change that moves the main figures, so that runs/signoff.csv can be committed
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: SHELL := /bin/bash
 signoff:
@@ -340,7 +342,8 @@ signoff:
 	$(MAKE) --no-print-directory place-b
 	status=0; \
 	echo "signoff: sign-off command on revision A"; \
-	signoff run signoff/hje.toml -j 8 -D work=$(patsubst $(CURDIR)/%,%,$(LAYOUT_HOME)) --out $(SIGNOFF_OUT)/hje || status=1; \
+	signoff run signoff/hje.toml -j 8 -D work=$(patsubst $(CURDIR)/%,%,$(LAYOUT_HOME)) --out $(SIGNOFF_OUT)/hje $(SIGNOFF_ARGS) \
+	  || status=1; \
 	echo "signoff: scan shift through every chain of the final database"; \
 	tests/scan/run.sh $(LAYOUT_RESULTS)/6_final.odb || status=1; \
 	echo "signoff: four-state reset check"; \

@@ -20,6 +20,24 @@ def microns(block, value):
     return value / block.getDbUnitsPerMicron()
 
 
+def is_filler(inst):
+    return inst.getMaster().getType() == "CORE_SPACER" or inst.getMaster().getName().startswith("FILLER")
+
+
+def wire_layers(wire):
+    """Layers that a routed net's wire uses, from its encoding."""
+    layers = set()
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        if opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                      odb.dbWireDecoder.VWIRE, odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            layers.add(decoder.getLayer().getName())
+        opcode = decoder.next()
+    return layers
+
+
 def master_area(master, block):
     return microns(block, master.getWidth()) * microns(block, master.getHeight())
 
@@ -109,10 +127,11 @@ def main():
         low, high = target - 0.5, target + 0.5
     check("synthesized utilization", low <= synth_utilization <= high,
           f"{synth_utilization:.1f}% (cells and macros over the core), expected {low:.1f} to {high:.1f}")
-    placed_area = sum(master_area(inst.getMaster(), block) for inst in block.getInsts())
+    placed_area = sum(master_area(inst.getMaster(), block) for inst in block.getInsts() if not is_filler(inst))
     placed_utilization = 100 * placed_area / core_area
-    check("placed utilization", placed_utilization - synth_utilization <= 12,
-          f"{placed_utilization:.1f}%, {placed_utilization - synth_utilization:.1f} points over synthesis")
+    stage = "final" if any(is_filler(inst) for inst in block.getInsts()) else "placed"
+    check(f"{stage} utilization", placed_utilization - synth_utilization <= 12,
+          f"{placed_utilization:.1f}% without fill, {placed_utilization - synth_utilization:.1f} points over synthesis")
 
     # Macros: orientation, edges, keep-outs
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
@@ -216,12 +235,12 @@ def main():
     layers = (os.environ.get("MIN_ROUTING_LAYER"), os.environ.get("MAX_ROUTING_LAYER"))
     high_signal = [net.getName() for net in block.getNets() if net.getSigType() not in ("POWER", "GROUND")
                    and net.getWire() is not None
-                   and any(shape.getTechLayer().getName() in ("M8", "M9") for shape in net.getWire().getShapes())]
+                   and wire_layers(net.getWire()) & {"M8", "M9"}]
     check("routing layers", layers[1] == "M7" and layers[0] in ("M1", "M2") and not high_signal,
           f"signals on {layers[0]} to {layers[1]}, none on M8 or M9" if not high_signal else f"on M8 or M9: {high_signal[:3]}")
 
     # Threshold voltage share
-    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and not is_filler(inst)]
     slvt = sum(1 for inst in cells if inst.getMaster().getName().endswith("_SL"))
     check("SLVT share", slvt <= 0.32 * len(cells), f"{slvt} of {len(cells)} cells, {100 * slvt / len(cells):.1f}%")
 
