@@ -9,10 +9,30 @@ on at its boundary. The behaviour at the ports is given in :doc:`interface` and 
 Views
 -----
 
-The block is built flat from its own checkout with OpenROAD-flow-scripts and the ASAP7 platform. The flow runs today
-through detailed placement (``make place``). The clock tree, routing, GDS and the hand-off views (GDS, LEF, Liberty,
-netlist, SPEF and SDC for each mode) come with the first full pass and are not yet built. Until then you can plan with
-the outline, pins and budgets below.
+The block is built flat from its own checkout with OpenROAD-flow-scripts and the ASAP7 platform. ``make final`` takes
+revision A to a GDS, and ``make views`` writes the hand-off views into ``build/views``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``hje_top.lef``
+     - Abstract with the pins and the obstructions of the used layers
+   * - ``hje_top_slow.lib``, ``hje_top_fast.lib``
+     - Timing models at SS and FF, each written in a session that holds only that corner's libraries
+   * - ``hje_top.v``
+     - Final netlist without physical-only cells
+   * - ``hje_top.spef``
+     - The flow's extraction of the routed block
+   * - ``hje_top.sdc``
+     - The functional constraints that the models were written with
+
+The models are written without the driving cells of ``constraints/interface.sdc``, because the chip times its own
+drivers and a driving cell on the clock port would be counted into every arc. With those ideal inputs the block's own
+input hold paths read about 16 ps worse than in sign-off, which keeps the drivers. The SDC still sources the sign-off
+helper for its port budgets, so it is not yet a stand-alone file. The GDS is ``6_final.gds`` in the layout work area.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +41,7 @@ the outline, pins and budgets below.
    * - Item
      - Revision A
    * - Die
-     - 245.808 x 153.630 um (1.600:1), long side west to east
+     - 248.400 x 155.250 um (1.600:1), long side west to east
    * - Core margin
      - 2.16 um on each side
    * - Macros inside
@@ -31,8 +51,8 @@ the outline, pins and budgets below.
    * - Power
      - VDD and VSS straps on M8 and M9. M9 is the block's power pin layer
 
-The die is sized at synthesis, so it is fixed when the RTL freezes. The figures above are those of run A1 (see the
-runs table).
+The die is sized at synthesis, so it is fixed with the RTL. The figures above are those of run A4 (see the runs
+table).
 
 Clocks and resets
 -----------------
@@ -92,13 +112,16 @@ Power
 -----
 
 The block expects the chip's bumps of 16 um on a 40 um grid, alternating VDD and VSS, to land on its M9 straps. It
-draws about 50 to 55 mW at the workload (estimate, with the macros at 3.0 and 2.0 mW). The static drop inside the block
+draws 100.5 mW at the workload (run A4, sign-off's figure, which counts each memory's Liberty power and the 3.0 and
+2.0 mW of the limits on top). The static drop inside the block
 is limited to 3% of the supply on each rail. The whole 3% is the block's own, so the chip's grid above M9 needs its own
 budget.
 
-What is not yet known
----------------------
+Measured figures
+----------------
 
-The clock insertion delay, the hold figures at FF, the IR drop, the hand-off views and the final utilization are
-measured in the first full pass. Timing through the macros rests on their typical-only Liberty, derated by 10%, so
-every figure that includes them is an estimate.
+Run A4 gives a clock insertion delay of 400 to 472 ps at SS to the register clock pins (mean 441 ps, the tree
+script's figure), port-register skew of 38.8 ps at SS, and 100.5 mW at the workload at TT, of which the memories take
+about 82 mW. Hold at FF closes with 1.0 ps to spare inside the block, so the chip should leave the block's boundary
+paths the margin its own flat timing needs. Timing through the macros rests on their typical-only Liberty, derated by
+10%, so every figure that includes them is an estimate.

@@ -732,12 +732,17 @@ um width. Sign-off's ``power.sources`` lists those points for each bump.
      - Wide straps that carry the supply, M9 under the pads
 
 The block's position on the chip's bump grid is not known. The M9 straps of VDD and VSS therefore alternate, 1.6 um
-wide at 12 um per rail, so a 16 um pad covers one or two straps of its own rail wherever the bumps fall. M8 repeats
-M9 in the other direction. Together they form a sheet of about 3 ohms a square per rail, whose spreading resistance from a 16 um pad
-gives about 3 mV at 7 mA a bump. The M7 mesh, the M5 and M6 straps and the cell rails add about 1 mV, so the grid is
-expected to drop about 4 mV (0.6%) against the 21 mV allowed (estimate). The feed points for sign-off come from
-``scripts/power_sources.py``, which places the bump grid where the weaker rail gets the fewest feeds. The first power
-run checks the figure on both revisions.
+wide at 8 um per rail, so a 16 um pad covers two straps of its own rail over their whole 16 um wherever the bumps
+fall, the die's edges included. M8 repeats M9 in the other direction. Together they form a sheet of about 2 ohms a
+square per rail. The feed points for sign-off come from ``scripts/power_sources.py``, which places the bump grid where
+the weaker rail gets the fewest feeds and puts a point every 2 um along each strap under a pad, since the pad touches
+the strap over that whole length.
+
+The first routed run (A2R) had M8 and M9 straps at 12 um per rail and one point per strap under a pad. At the
+workload it drew 100.5 mW, not the 50 to 55 mW above, because sign-off counts each memory's own Liberty power (2.8 mW
+for a ``fakeram_256x64`` and 5.5 mW for a ``fakeregfile_128x64`` at the workload) and adds the 3.0 and 2.0 mW of the
+limits to it. Its drop was 7.1% on VDD and 4.8% on VSS, worst at the west count memories, where at the worst-case bump
+origin two VDD bumps covered no VDD strap. The grid above is the change that followed.
 
 Cells may use SLVT for at most 32% of the instances. LVT is not restricted.
 

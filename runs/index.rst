@@ -40,8 +40,9 @@ typical-only Liberty and are estimates.
 
 Clock tree, routing and GDS of revision A. For A2R, setup and hold are the flow's final report with its own
 extraction, and DRC is the router's count after its last iteration. For A3, which stopped after global route, they
-are the repair's own figures with global-route parasitics. Overflow is that of global route. The last column counts
-hold buffers.
+are the repair's own figures with global-route parasitics. For A4 they come from ``scripts/report_timing.tcl`` with the
+flow's extraction read at each corner, after the repair on the routed database. Overflow is that of global route. The
+last column counts hold buffers. Sign-off's figures for A4 are in its record.
 
 .. list-table::
    :header-rows: 1
@@ -74,6 +75,15 @@ hold buffers.
      - 0
      - not run
      - 9,241
+   * - A4
+     - c549c9d
+     - GDS
+     - +14.9
+     - 0
+     - +1.0
+     - 0
+     - 0
+     - 5,385
 
 Revision B:
 
@@ -99,6 +109,15 @@ Revision B:
      - 628
      - not run
      - 18,111
+   * - B2
+     - c549c9d
+     - detailed placement
+     - +24.9
+     - 0
+     - not measured
+     - 628
+     - not run
+     - 18,115
 
 The layout pictures are written by ``scripts/layout_picture.tcl`` (OpenROAD under ``xvfb-run``) and reduced to 60%
 and 64 colours with ImageMagick's ``convert``.
@@ -112,3 +131,5 @@ Records:
    a2-placement
    b1-placement
    a2r-layout
+   a4-layout
+   b2-placement

@@ -5,34 +5,39 @@ clock. It takes the build side twice and then the probe side on a 256-bit AXI4-S
 128-bit beat for each match. Software loads the H3 hash matrix and reads status over APB4. Inside are 12 units in
 SystemVerilog, 9 `fakeram_256x64` and 4 `fakeregfile_128x64` macros, and about 56,000 cells.
 
-![Revision A after detailed placement, run A2: count memories (west), directory (centre) and the bank field (east), units in colour](runs/a2-placed.png)
+![Revision A after routing, run A4: count memories (west), directory (centre) and the bank field (east), units in colour](runs/a4-final.png)
 
 ## Targets and results
 
-Figures come from commit `df04835` (run A2 and the bench at that commit) unless the source names another run; the
-runs and their commits are listed in `runs/index.rst`. Setup figures are at placement with ideal clocks. Figures
-through the macros rest on their typical-only Liberty, derated by 10%, so they are estimates.
+Layout figures come from run A4 (flow scripts of commit `c549c9d`, repair fixed in `9fcacdf`), sign-off figures from
+the whole `make signoff` on A4's first final database. The bench figures come from that run's sign-off. The runs and
+their commits are listed in `runs/index.rst`. Figures through the macros rest on their typical-only Liberty, derated
+by 10%, so they are estimates.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Histogram rate | 4 tuples/cycle | 4.00 | bench workload run |
-| Scatter rate, uniform keys | 3 tuples/cycle or more | 3.84 | bench workload run |
-| Probe rate | 1 key/cycle | 1.00 | bench workload run |
+| Histogram rate | 4 tuples/cycle | 4.00 | bench workload run, sign-off |
+| Scatter rate, uniform keys | 3 tuples/cycle or more | 3.84 | bench workload run, sign-off |
+| Probe rate | 1 key/cycle | 1.00 | bench workload run, sign-off |
 | Probe latency | 11 cycles at most | 10 | bench workload and latency runs |
-| Core clock at SS, placed | 1.0 GHz, WNS from -50 ps | +68.4 ps WNS, 0 TNS | run A2 |
-| Cells | about 50,000 | 55,676 at `WQ_DEPTH` 3 | run A2 synthesis |
-| SLVT share | 32% at most | 12.4% synthesized, 10.7% placed | run A2 |
-| Outline | 1.6:1 at 45% | 248.400 x 155.250 um (1.600:1), 45.0% synthesized, 49.2% placed | run A2 |
-| Scan chains | 500 flops at most | 50 chains, 379 to 380 flops on `clk`, 87 on `pclk` | run A2 |
-| Signal layers | M1 to M7 | M2 to M7 by setting | run A2 |
-| Clock tree, hold at FF | | tree built; hold met after repair with 8,644 buffers, before routing | run A3 |
-| Routing | M1 to M7 | no global-route overflow (18% of resources), no router violations | run A2R |
-| Routed setup, sign-off | 1.0 GHz at SS | +25.7 ps at SS, +136 ps at TT, +196 ps at FF | run A2R, signoff |
-| Routed hold, sign-off | SS and FF | -0.8 ps at SS, -9.7 ps at FF on 734 endpoints (pending) | run A2R, signoff |
-| LVS, gate-level simulation | pass | pass, 24 of 24 gatesim items | run A2R, signoff |
-| DRC | no class beyond a stock block's | not finished | run A2R, signoff |
-| Static IR drop | 3% per rail | 7.1% VDD, 4.8% VSS at 100.5 mW (pending) | run A2R, signoff |
-| Revision B | 0.9 of the height, same pins | 248.400 x 139.590 um, 54.9% placed, +29.4 ps; all 629 pins match A | run B1 |
+| Cells | about 50,000 | 55,825 synthesized (51,969 without buffers and ties), 63,989 routed | sign-off, run A4 |
+| Outline | 1.6:1 at 45% | 248.400 x 155.250 um (1.600:1); core 36,839 um2 | run A4 |
+| Utilization | 45% | 45.0% synthesized, 49.3% placed, 52.5% routed (fill excluded) | run A4, `scripts/check_floorplan.py` |
+| SLVT share | 32% at most | 10.7% placed, 10.1% routed | run A4 |
+| Scan chains | 500 flops at most | 50 chains, 379 to 380 flops on `clk`, 87 on `pclk`; all shift in the final netlist | run A4, `tests/scan` |
+| Signal layers | M1 to M7 | M2 to M7; none on M8 or M9 | run A4 |
+| Routing | no overflow, no violations | 0 overflow at 20.0% of resources; 0 router violations | run A4 |
+| Setup, sign-off | 0 ps | +14.9 ps SS, +151 ps TT, +207 ps FF (`func`) | run A4, signoff |
+| Hold, sign-off | 0 ps | +12.1 ps SS, +7.1 ps TT, +1.0 ps FF (`func` and `shift`) | run A4, signoff |
+| Port-register skew, `clk` | 50 ps | 38.8 ps at SS | run A4, signoff |
+| Clock insertion, register pins | | 400 to 472 ps at SS, mean 441 ps (tree estimate) | run A4, tree script |
+| Clock-pin slew | 60 ps | 56.1 ps at TT | run A4, signoff |
+| Power at the workload | | 100.5 mW at TT | run A4, signoff |
+| Static IR drop | 3% per rail | VDD 2.29%, VSS 3.29% (pending) | run A4, signoff |
+| Gate-level simulation, equivalence | pass | gatesim 24 of 24, equiv 6 of 6 | run A4, signoff |
+| RTL against final netlist | pass | fails on 15 outputs and 1,359 registers (pending) | run A4, signoff |
+| LVS, DRC, routing check | pass | failed on the first A4 database (router patches lost); see below | run A4, signoff |
+| Revision B | 0.9 of the height, same pins | 248.400 x 139.590 um, 54.9% placed, +24.9 ps; all 629 pins match A | run B2 |
 
 ## What is closed and what is open
 
@@ -42,41 +47,37 @@ Closed:
   review table (`doc/design_review.rst`) and the integration notes (`doc/integration.rst`).
 - The reference model (`model/`), which writes the bench cases into `tests/cases/`.
 - The RTL of all twelve units, with the macros, clock gates and synchronizers behind wrappers, at `WQ_DEPTH` 3.
-- The self-checking testbench: 12 runs, all passing in Verilator in about 5 s. `signoff run signoff/hje.toml --only
-  lock,design,bench,mutants,coverage` passes all five checks, in CI too: 30 of 30 drawn mutants are caught, 19 of 20 in
-  control logic, and the runs cover 100% of lines and branches.
-- Constraints for the `func` and `shift` modes, and the flow through detailed placement with the project's own
-  floorplan, macro, pin, power grid, scan swap and scan stitch scripts. `signoff run --early` on the placed database
-  passes its five checks.
-- The project's own checks: the placed-design check (`scripts/check_placed.tcl`), the floorplan and scan check
-  (`scripts/check_floorplan.py`), the four-state reset check (`tests/xprop/`), the scan shift simulation through all
-  50 chains (`tests/scan/`, passing on run A2's placed database) and the pin comparison of the two revisions
-  (`scripts/compare_pins.py`). Each is seen to fail on a bad input in `tests/checks/` (`make check-bad-inputs`,
-  `make scan-sim-bad-input`, `make compare-pins-bad-input`).
+- The self-checking testbench: 12 runs. Sign-off's bench, mutants (30 of 30, control 19 of 20) and coverage (100% of
+  lines and branches) pass, in CI too.
+- Revision A from RTL to GDS with the project's own floorplan, macro, pin, power grid, scan, clock tree, repair and
+  routed-database repair scripts (`make final`), and the hand-off views (`make views`: LEF, Liberty at SS and FF,
+  netlist, SPEF, SDC).
+- `make signoff` ran whole on run A4. Timing closes in both modes at SS, TT and FF, with clocks, constraints,
+  exceptions, crossings, structure, equivalence, gate-level simulation, placement, grid, macros and power passing.
+- The project's own checks: the placed-design check, the floorplan and scan check, the four-state reset check, the
+  scan shift simulation (all 50 chains of the final netlist) and the pin comparison of the revisions. Each is seen to
+  fail on a bad input in `tests/checks/` (`make check-bad-inputs`, `make scan-sim-bad-input`,
+  `make compare-pins-bad-input`).
 - CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 78548d7 in 33 minutes.
 
 Open:
 
-- Revision A reached a GDS once (run A2R in `runs/a2r-layout.rst`). The sign-off command, run on it group by group
-  and not whole, passes gate-level simulation of all 12 runs on both netlists, LVS, routing, placement, grid, power,
-  structure and crossings, and setup (+25.7 ps at SS). Hold misses by up to 9.7 ps at FF on 734 endpoints, mostly
-  scan inputs, up to 23 pins exceed the 0.32 ns slew limit, and the `scan_out` ports have no port buffer; these stand
-  in `signoff/pending`. DRC and the clock, SDC and exception checks had not finished when this was written.
-  The hand-off views are not built, and `make signoff` has not yet run whole.
-- The first trees had a clock-pin slew of up to 98.2 ps at SS on 24 registers of one bank tile. The tree script now
-  buffers such pins apart (58.7 ps on A3's placement), which is not yet routed or signed off.
-- Hold repair after the tree inserts 8,644 buffers (A3), mostly on scan shift paths, after the chains were stitched
-  branch by branch to bring it down from 13,357.
-- The output stage's port registers are clocked about 46 ps before the mean register arrival, which costs the
-  `m_axis_tready` paths that much of their budget.
-- Revision B is placed (run B1) but has no clock tree or routing, and its sign-off configuration has not run.
-- The IR drop misses: 7.1% on VDD and 4.8% on VSS against 3% (run A2R), with 100.5 mW at the workload, about twice
-  the estimate that sized the grid.
-- One control mutant survives: the hold term of the closing-beat request in `hje_egress` can never act, because the
-  closing beat always enters the output stage in the cycle after its request.
-- CI takes about 33 minutes, over its 20-minute aim. The flow through global placement takes 20 of them, and the
-  mutants 8.
-- The RTL is not frozen.
+- The first A4 database failed LVS, DRC and the routing check, because the routed-database repair saved the database
+  after extraction, which drops the router's patches. The repair now saves it from a session of its own (commit
+  `9fcacdf`); a second whole `make signoff` on the rebuilt database was started and its result is in
+  `runs/a4-layout.rst`.
+- The IR drop on VSS is 3.29% against 3% at the north-west count memory (`signoff/pending`).
+- The comparison of the final netlist with the RTL fails on registers of bank tiles 4 to 6 that it cannot pair,
+  while the bench passes on the same netlist and the netlist is proved equal to the synthesized one. The cause is not
+  yet known (`signoff/pending`). The netlist was synthesized before commit df04835, which changed the field-mask
+  code of `hje_bump` and `hje_prefix` only.
+- The RTL is not frozen, because the comparison above is not explained.
+- Sign-off counts each memory's Liberty power and adds the 3.0 and 2.0 mW of the limits on top, so the workload
+  power is 100.5 mW against the 50 to 55 mW planned, and the IR drop is checked at that power.
+- Revision B is placed (run B2) but has no clock tree or routing.
+- The hand-off SDC still sources the sign-off helper for its port budgets, so it does not stand alone.
+- One control mutant survives: the hold term of the closing-beat request in `hje_egress` can never act.
+- CI takes about 33 minutes, over its 20-minute aim.
 
 The design is not signed off.
 
@@ -91,8 +92,9 @@ ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `sh tb/run.sh [test=NAME ...]` | Builds the bench and runs all or some runs |
 | `python3 model/hje_cases.py` | Writes the bench cases from the reference model |
 | `make place`, `make place-b` | Synthesis, floorplan and placement of revision A, and revision B from A's netlist, in `build/orfs` |
-| `make final` | Clock tree, routing, GDS and timing reports of revision A, in `build/full/orfs` |
-| `make signoff` | Everything from a clean checkout: both revisions, the sign-off command and the project's own checks |
+| `make final` | Clock tree, routing, repair on the routed database, GDS and timing reports of revision A, in `build/full/orfs` |
+| `make views` | Hand-off views of revision A in `build/views` |
+| `make signoff` | Everything from a clean checkout: revision A to GDS and its hand-off views, revision B placed, the sign-off command and the project's own checks |
 | `make scan-sim`, `make compare-pins`, `make power-sources` | Scan shift simulation, pin comparison of the revisions, IR-drop feed points |
 | `make check-bad-inputs` | Shows each project check failing on its bad input |
 
