@@ -278,6 +278,10 @@ shift cycles), the four-state reset check passes, and the pins match revision B'
 stopped on the final database, because it counted fill and used a wire call that odb lacks. After the fix it passes
 with 52.5% final utilization without fill and SLVT at 10.1%.
 
-@SECOND@
+Second whole run
+----------------
+
+``make signoff SIGNOFF_ARGS=--record`` was started on the rebuilt database. Its result is not in this record yet.
+
 
 
