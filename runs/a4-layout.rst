@@ -281,7 +281,21 @@ with 52.5% final utilization without fill and SLVT at 10.1%.
 Second whole run
 ----------------
 
-``make signoff SIGNOFF_ARGS=--record`` was started on the rebuilt database. Its result is not in this record yet.
+``make signoff SIGNOFF_ARGS=--record`` then ran whole on the rebuilt database (40 minutes for the sign-off command).
+It wrote the first row of ``runs/signoff.csv``.
 
+.. code-block:: text
 
+   PASS  lvs          7 of 7 items passed, 683 s
+   PASS  electrical   13 of 13 items passed, 890 s
+   PASS  slack        48 of 48 items passed, 902 s
+   OPEN  ir           1 of 2 items passed, 1816 s
+   PASS  routing      5 of 5 items passed, 1883 s
+   PASS  drc          3 of 3 items passed, 2419 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN hje (not signed off): 26 passed; open: rtl, ir; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+LVS, DRC and the routing check pass. Timing, power and IR figures are those of the first run, since only the router's
+patches differ. What stays open is the VSS drop and the RTL comparison, both in ``signoff/pending``. The DRC deck ran
+on 80 of the die's 400 windows, and 66,810 markers lie in 17 rules that stock blocks also break, which the check
+does not judge.

@@ -10,7 +10,7 @@ SystemVerilog, 9 `fakeram_256x64` and 4 `fakeregfile_128x64` macros, and about 5
 ## Targets and results
 
 Layout figures come from run A4 (flow scripts of commit `c549c9d`, repair fixed in `9fcacdf`), sign-off figures from
-the whole `make signoff` on A4's first final database. The bench figures come from that run's sign-off. The runs and
+the two whole `make signoff` runs on it (verdict SIGNOFF OPEN, with `rtl` and `ir` pending). The bench figures come from that run's sign-off. The runs and
 their commits are listed in `runs/index.rst`. Figures through the macros rest on their typical-only Liberty, derated
 by 10%, so they are estimates.
 
@@ -36,7 +36,7 @@ by 10%, so they are estimates.
 | Static IR drop | 3% per rail | VDD 2.29%, VSS 3.29% (pending) | run A4, signoff |
 | Gate-level simulation, equivalence | pass | gatesim 24 of 24, equiv 6 of 6 | run A4, signoff |
 | RTL against final netlist | pass | fails on 15 outputs and 1,359 registers (pending) | run A4, signoff |
-| LVS, DRC, routing check | pass | failed on the first A4 database (router patches lost); see below | run A4, signoff |
+| LVS, DRC, routing check | pass | pass on the rebuilt A4 database (the first lost the router's patches) | run A4, signoff |
 | Revision B | 0.9 of the height, same pins | 248.400 x 139.590 um, 54.9% placed, +24.9 ps; all 629 pins match A | run B2 |
 
 ## What is closed and what is open
@@ -52,8 +52,9 @@ Closed:
 - Revision A from RTL to GDS with the project's own floorplan, macro, pin, power grid, scan, clock tree, repair and
   routed-database repair scripts (`make final`), and the hand-off views (`make views`: LEF, Liberty at SS and FF,
   netlist, SPEF, SDC).
-- `make signoff` ran whole on run A4. Timing closes in both modes at SS, TT and FF, with clocks, constraints,
-  exceptions, crossings, structure, equivalence, gate-level simulation, placement, grid, macros and power passing.
+- `make signoff` ran whole on run A4, verdict SIGNOFF OPEN. Timing closes in both modes at SS, TT and FF, with clocks, constraints,
+  exceptions, crossings, structure, equivalence, gate-level simulation, placement, grid, macros, power, routing, DRC
+  and LVS passing.
 - The project's own checks: the placed-design check, the floorplan and scan check, the four-state reset check, the
   scan shift simulation (all 50 chains of the final netlist) and the pin comparison of the revisions. Each is seen to
   fail on a bad input in `tests/checks/` (`make check-bad-inputs`, `make scan-sim-bad-input`,
@@ -62,10 +63,9 @@ Closed:
 
 Open:
 
-- The first A4 database failed LVS, DRC and the routing check, because the routed-database repair saved the database
-  after extraction, which drops the router's patches. The repair now saves it from a session of its own (commit
-  `9fcacdf`); a second whole `make signoff` on the rebuilt database was started and its result is in
-  `runs/a4-layout.rst`.
+- The sign-off verdict on run A4 is SIGNOFF OPEN: 26 checks pass, and `rtl` and `ir` stand in `signoff/pending`. The
+  first whole run failed LVS, DRC and the routing check because the routed-database repair saved the database after
+  extraction, which drops the router's patches. After the fix (commit `9fcacdf`) the second whole run passes them.
 - The IR drop on VSS is 3.29% against 3% at the north-west count memory (`signoff/pending`).
 - The comparison of the final netlist with the RTL fails on registers of bank tiles 4 to 6 that it cannot pair,
   while the bench passes on the same netlist and the netlist is proved equal to the synthesized one. The cause is not
