@@ -299,3 +299,7 @@ LVS, DRC and the routing check pass. Timing, power and IR figures are those of t
 patches differ. What stays open is the VSS drop and the RTL comparison, both in ``signoff/pending``. The DRC deck ran
 on 80 of the die's 400 windows, and 66,810 markers lie in 17 rules that stock blocks also break, which the check
 does not judge.
+
+The project's own checks in the same ``make signoff`` pass on the rebuilt database: the scan shift simulation through
+all 50 chains, the four-state reset check, the floorplan check (52.5% final utilization without fill, SLVT 10.1%, no
+signal on M8 or M9) and the pin comparison with revision B. ``make signoff`` ended with exit status 0.
