@@ -41,9 +41,9 @@ module hje_bank_tile #(
   // Write queues, one per lane, with one-hot write and read selects
   logic [WQ_DEPTH-1:0][63:0] queue_tuple [4];
   logic [WQ_DEPTH-1:0][7:0]  queue_row   [4];
-  logic [WQ_DEPTH-1:0]    queue_write_q [4];
-  logic [WQ_DEPTH-1:0]    queue_read_q  [4];
-  logic [COUNT_WIDTH-1:0] queue_count_q [4];
+  logic [3:0][WQ_DEPTH-1:0]    queue_write_q;
+  logic [3:0][WQ_DEPTH-1:0]    queue_read_q;
+  logic [3:0][COUNT_WIDTH-1:0] queue_count_q;
 
   // Arbiter priority by lane pair, bit set when the lower lane wins
   logic [5:0]             priority_q;

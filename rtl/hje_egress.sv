@@ -61,6 +61,7 @@ module hje_egress #(
   logic [127:0]             port_data;
   logic                     port_close;
   logic [1:0]               stage_count_d;
+  logic                     port_keep_q;
 
   // Feed the output stage from the queue, else straight from the select, else the closing beat
   assign queue_empty = queue_count_q == '0;
@@ -141,7 +142,7 @@ module hje_egress #(
       stage_count_q <= '0;
       spare_close_q <= 1'b0;
       m_axis_tlast  <= 1'b0;
-      m_axis_tkeep  <= '0;
+      port_keep_q   <= 1'b0;
     end else begin
       stage_count_q <= stage_count_d;
       if (load_spare) begin
@@ -149,10 +150,13 @@ module hje_egress #(
       end
       if (load_port) begin
         m_axis_tlast <= port_close;
-        m_axis_tkeep <= {16{!port_close}};
+        port_keep_q  <= !port_close;
       end
     end
   end
+
+  // Every byte of a result beat is valid and none of the closing beat: one register drives all 16 bits
+  assign m_axis_tkeep = {16{port_keep_q}};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

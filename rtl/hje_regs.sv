@@ -78,7 +78,7 @@ module hje_regs (
   logic [1:0]  int_enable;
   logic [1:0]  int_clear;
   logic [1:0]  int_set;
-  logic [31:0] h3_word [0:8];
+  logic [8:0][31:0] h3_word;
 
   // Synchronize the request
   hje_sync u_request_sync (

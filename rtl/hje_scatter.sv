@@ -48,7 +48,7 @@ module hje_scatter #(
   logic [COUNT_WIDTH-1:0]   stage_count_q;
 
   // One-hot copy of the read pointer for each lane, so that no select drives the whole beat
-  logic [STAGING_DEPTH-1:0] read_select_q [4];
+  logic [3:0][STAGING_DEPTH-1:0] read_select_q;
 
   // Head of the staging queue and its dispatch decision
   logic [3:0]               head_lanes_q;
@@ -56,7 +56,7 @@ module hje_scatter #(
   logic                     dispatch_q;
 
   // Credits by lane and bank
-  logic [CREDIT_WIDTH-1:0]  credit_q [4][8];
+  logic [3:0][7:0][CREDIT_WIDTH-1:0] credit_q;
 
   // Lane buses
   logic [7:0][3:0]          lane_valid_q;
