@@ -41,6 +41,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Macro grids: M5 straps over each macro pick up its M4 supply pins
+# Count memories: the core grid's M5 pitch leaves one strap of each rail over a register file, 8.36 um wide, and
+# run A4 read its worst drop there (VSS 23.0 mV at the memory against 18.3 mV at the cells beside it). Straps at
+# 1.08 um per rail pair give each rail seven or eight, and more cuts from its M4 pins up to M6.
+define_pdn_grid -name count_memories -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+  -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid count_memories -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid count_memories -layers {M4 M5}
+add_pdn_connect -grid count_memories -layers {M5 M6}
+
+# Other macros: the core grid's M5 straps over each macro pick up its M4 supply pins
 define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {1.0 1.0 1.0 1.0} -default
 add_pdn_connect -grid macros -layers {M4 M5}
