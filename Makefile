@@ -87,18 +87,31 @@ CI_HOME := $(CURDIR)/build/ci
 CI_CORES := 8
 CI_FLOW = $(MAKE) --no-print-directory WORK_HOME=$(CI_HOME)/orfs NUM_CORES=$(CI_CORES)
 CI_RESULTS := $(CI_HOME)/orfs/results/asap7/hje_top/base
-CI_STEPS := ci-cases ci-function ci-xprop ci-place ci-early ci-floorplan
+# Two chains run side by side: the checks that simulate (about 4 threads) and the flow with its checks (8 threads)
+CI_QUICK := ci-cases ci-xprop
+CI_CHECKS := ci-function
+CI_LAYOUT := ci-place ci-early ci-floorplan
+CI_STEPS := $(CI_QUICK) $(CI_CHECKS) $(CI_LAYOUT)
 
-.PHONY: ci $(CI_STEPS) check-floorplan-gp check-bad-inputs bad-inputs
+# One step with its time: $(call ci_step,STEP)
+ci_step = start=$$(date +%s); echo "ci: $(1) started at $$(date +%T)"; \
+  $(MAKE) --no-print-directory $(1) || { echo "ci: $(1) FAILED after $$(($$(date +%s) - start)) s"; exit 1; }; \
+  echo "ci: $(1) passed in $$(($$(date +%s) - start)) s"
+
+.PHONY: ci ci-chain-checks ci-chain-layout $(CI_STEPS) check-floorplan-gp check-bad-inputs bad-inputs
 ci:
 	@mkdir -p $(CI_HOME)
-	@count=0; for step in $(CI_STEPS); do \
-	  count=$$((count + 1)); start=$$(date +%s); \
-	  echo "ci: [$$count/$(words $(CI_STEPS))] $$step started at $$(date +%T)"; \
-	  $(MAKE) --no-print-directory $$step || { echo "ci: $$step FAILED after $$(($$(date +%s) - start)) s"; exit 1; }; \
-	  echo "ci: $$step passed in $$(($$(date +%s) - start)) s"; \
-	done; \
-	echo "ci: all $(words $(CI_STEPS)) steps passed"
+	@ci_start=$$(date +%s); \
+	for step in $(CI_QUICK); do $(call ci_step,$$step); done; \
+	$(MAKE) --no-print-directory -j 2 --output-sync=line ci-chain-checks ci-chain-layout \
+	  || { echo "ci: FAILED after $$(($$(date +%s) - ci_start)) s"; exit 1; }; \
+	echo "ci: all $(words $(CI_STEPS)) steps passed in $$(($$(date +%s) - ci_start)) s"
+
+ci-chain-checks:
+	@for step in $(CI_CHECKS); do $(call ci_step,$$step); done
+
+ci-chain-layout:
+	@for step in $(CI_LAYOUT); do $(call ci_step,$$step); done
 
 # Reference cases written by the model
 ci-cases:
