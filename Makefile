@@ -283,7 +283,7 @@ $(LAYOUT_RESULTS)/6_timing.log: $(LAYOUT_RESULTS)/6_final.odb scripts/report_tim
 
 # Hand-off views of revision A: abstract, netlist, constraints, parasitics and one timing model per corner
 # Each corner is written in a session of its own, because with both loaded the fast model takes the slow corner's
-# clock-to-output. The slow session also writes the abstract and the netlist.
+# clock-to-output. Each session writes its constraints, and the slow one also the abstract, netlist and parasitics.
 VIEWS_DIR ?= $(CURDIR)/build/views
 VIEWS_FROM ?= $(LAYOUT_RESULTS)
 VIEWS_HOME ?= $(LAYOUT_HOME)

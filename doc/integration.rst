@@ -26,13 +26,16 @@ revision A to a GDS, and ``make views`` writes the hand-off views into ``build/v
      - Final netlist without physical-only cells
    * - ``hje_top.spef``
      - The flow's extraction of the routed block
-   * - ``hje_top.sdc``
-     - The functional constraints that the models were written with
+   * - ``hje_top_slow.sdc``, ``hje_top_fast.sdc``
+     - The functional constraints that each model was written with
 
 The models are written without the driving cells of ``constraints/interface.sdc``, because the chip times its own
 drivers and a driving cell on the clock port would be counted into every arc. With those ideal inputs the block's own
-input hold paths read about 16 ps worse than in sign-off, which keeps the drivers. The SDC still sources the sign-off
-helper for its port budgets, so it is not yet a stand-alone file. The GDS is ``6_final.gds`` in the layout work area.
+input hold paths read about 16 ps worse than in sign-off, which keeps the drivers. The port budgets count from the
+registers' mean clock arrival. Each corner's SDC gives it as ``-reference_pin`` of one register of the final netlist
+whose arrival at that corner is nearest the mean, as the view writer measured it on the routed tree, so the file reads
+without any project script. The two corners pick different registers, which is why there are two files. A netlist
+change that renames those registers breaks the files. The GDS is ``6_final.gds`` in the layout work area.
 
 .. list-table::
    :header-rows: 1

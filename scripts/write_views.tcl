@@ -60,13 +60,16 @@ if {$spef ne ""} {
 
 # Copy the constraints without port drivers
 # The commands are removed from the copy, because a later set_input_transition does not replace a driving cell in
-# OpenSTA.
+# OpenSTA. The session reads the copy with the sign-off helper, and the hand-off copy gets the arrivals that the
+# helper measures here as literals, so that it reads without /opt/signoff.
 set sources [lmap file $::env(HJE_VIEWS_SDC) {file tail $file}]
 set text "# $design constraints for the hand-off views
 # Copied from [join $sources {, }]
 # Every set_driving_cell is left out, because write_timing_model would add the driver's delay to every arc from
 # the clock and data inputs. The parent times its own drivers.\n\n"
 set dropped 0
+set literals {}
+set measured {}
 foreach file $::env(HJE_VIEWS_SDC) {
   set stream [open $file]
   set lines [split [read $stream] "\n"]
@@ -78,9 +81,18 @@ foreach file $::env(HJE_VIEWS_SDC) {
     if {![info complete $command]} continue
     if {[regexp {^\s*set_driving_cell\M} $command]} {
       incr dropped
-    } else {
-      append text $command
+      set command ""
+      continue
     }
+    if {[regexp {^\s*source\s+/opt/signoff/sdc\.tcl\s*$} $command]} {
+      dict set literals $command "# Reference registers measured on this layout's tree by the view writer, $corner corner\n"
+    } elseif {[regexp {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+\w+\]\s*$} $command -> variable]} {
+      lappend measured $command $variable
+    } elseif {![string match #* [string trimleft $command]]
+              && [regexp {^\s*source\M|at_mean_arrival|mean_clock_arrival} $command]} {
+      error "write_views: can't write a standalone copy of '[string trim $command]' in [file tail $file]"
+    }
+    append text $command
     set command ""
   }
 }
@@ -92,18 +104,39 @@ set_clock_latency -source 0 [all_clocks]
 }
 puts "write_views: left $dropped set_driving_cell commands out of the constraints"
 
-# Swap the copy in whole
-# Both corner sessions write the same text and can run at the same time.
-set sdc $views/$design.sdc
-set stream [open $sdc.$corner w]
+# Read the copy with the helper
+set copy $::env(OBJECTS_DIR)/${design}_views_$corner.sdc
+set stream [open $copy w]
 puts -nonewline $stream $text
 close $stream
-file rename -force $sdc.$corner $sdc
-log_cmd read_sdc $sdc
+log_cmd read_sdc $copy
+
+# Record the measured arrivals
+foreach {command variable} $measured {
+  set words {}
+  foreach {option value} [set ::$variable] {
+    if {$option eq "-reference_pin"} {
+      set value [get_full_name $value]
+    }
+    lappend words $option $value
+  }
+  puts "write_views: $variable is {$words} at the $corner corner"
+  dict set literals $command "[list set $variable $words]\n"
+}
 
 # Summarize the corner's timing for the log
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# Write this corner's constraints
+# Each session measures the arrivals at its own corner and picks other reference registers, so every corner gets
+# its own file.
+set sdc $views/${design}_$corner.sdc
+set stream [open $sdc.part w]
+puts -nonewline $stream [string map $literals $text]
+close $stream
+file rename -force $sdc.part $sdc
+puts "write_views: wrote $sdc"
 
 # Write the abstract, the netlist and the parasitics from one session only
 # The netlist leaves out fillers, taps and decaps, which carry no logic, to match the GDS in every other cell.
