@@ -94,8 +94,10 @@ CI_LAYOUT := ci-place ci-early ci-floorplan
 CI_STEPS := $(CI_QUICK) $(CI_CHECKS) $(CI_LAYOUT)
 
 # One step with its time: $(call ci_step,STEP)
+# Each step runs with -j 1, because the flow's own make would otherwise share the two chains' job slots and start
+# dependent stages together.
 ci_step = start=$$(date +%s); echo "ci: $(1) started at $$(date +%T)"; \
-  $(MAKE) --no-print-directory $(1) || { echo "ci: $(1) FAILED after $$(($$(date +%s) - start)) s"; exit 1; }; \
+  $(MAKE) --no-print-directory -j 1 $(1) || { echo "ci: $(1) FAILED after $$(($$(date +%s) - start)) s"; exit 1; }; \
   echo "ci: $(1) passed in $$(($$(date +%s) - start)) s"
 
 .PHONY: ci ci-chain-checks ci-chain-layout $(CI_STEPS) check-floorplan-gp check-bad-inputs bad-inputs
