@@ -105,7 +105,7 @@ ci:
 	@mkdir -p $(CI_HOME)
 	@ci_start=$$(date +%s); \
 	for step in $(CI_QUICK); do $(call ci_step,$$step); done; \
-	$(MAKE) --no-print-directory -j 2 --output-sync=line ci-chain-checks ci-chain-layout \
+	$(MAKE) --no-print-directory -j 2 --output-sync=none ci-chain-checks ci-chain-layout \
 	  || { echo "ci: FAILED after $$(($$(date +%s) - ci_start)) s"; exit 1; }; \
 	echo "ci: all $(words $(CI_STEPS)) steps passed in $$(($$(date +%s) - ci_start)) s"
 

@@ -59,7 +59,9 @@ Closed:
   scan shift simulation (all 50 chains of the final netlist) and the pin comparison of the revisions. Each is seen to
   fail on a bad input in `tests/checks/` (`make check-bad-inputs`, `make scan-sim-bad-input`,
   `make compare-pins-bad-input`).
-- CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 78548d7 in 33 minutes.
+- CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 8420db6 with an empty HOME in 28 minutes,
+  while a layout run held 8 of the 15 cores. The sign-off function checks (7 minutes) now run beside the flow chain
+  (23 minutes to global placement and its checks).
 
 Open:
 
@@ -77,7 +79,7 @@ Open:
 - Revision B is placed (run B2) but has no clock tree or routing.
 - The hand-off SDC still sources the sign-off helper for its port budgets, so it does not stand alone.
 - One control mutant survives: the hold term of the closing-beat request in `hje_egress` can never act.
-- CI takes about 33 minutes, over its 20-minute aim.
+- CI takes about 28 minutes, over its 20-minute aim; the flow to global placement is its longest part.
 
 The design is not signed off.
 
