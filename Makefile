@@ -194,8 +194,9 @@ bad-inputs: $(RESULTS)/base/3_3_place_gp.odb $(RESULTS)/base/3_3_place_gp_legal.
 	  $(call floorplan_check,floorplan_long_chain))
 	@echo "bad inputs: every check failed as expected"
 
-# Clock tree, routing and GDS of revision A, in a work area of its own
+# Clock tree, routing and GDS, in a work area of its own: revision A, or B with LAYOUT_VARIANT=b
 LAYOUT_HOME ?= $(CURDIR)/build/full/orfs
+LAYOUT_VARIANT ?= base
 LAYOUT_RESULTS = $(LAYOUT_HOME)/results/asap7/hje_top/base
 LAYOUT_SDC := $(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/interface.sdc
 LAYOUT_CORES := 8
@@ -243,7 +244,7 @@ $(LAYOUT_RESULTS)/3_place.odb:
 	for kind in results logs reports; do \
 	  rm -rf $(LAYOUT_HOME)/$$kind/asap7/hje_top/base; \
 	  mkdir -p $(LAYOUT_HOME)/$$kind/asap7/hje_top; \
-	  cp -r $(WORK_HOME)/$$kind/asap7/hje_top/base $(LAYOUT_HOME)/$$kind/asap7/hje_top/; \
+	  cp -r $(WORK_HOME)/$$kind/asap7/hje_top/$(LAYOUT_VARIANT) $(LAYOUT_HOME)/$$kind/asap7/hje_top/base; \
 	done
 	touch $@
 
