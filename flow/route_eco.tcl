@@ -115,6 +115,52 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   }
 }
 
+# Speed the long paths up
+# Each pass takes the worst setup path to every failing endpoint and moves its data cells to SLVT, the fastest
+# flavour, wherever the hold slack through the cell keeps the stated reserve. It follows the hold passes, so that
+# their RVT cells are judged with the hold they bought.
+set setup_target $::env(HJE_ECO_SETUP_MARGIN)
+set hold_reserve $::env(HJE_ECO_HOLD_RESERVE)
+set swapped_setup 0
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set paths [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 100000 \
+    -endpoint_path_count 1]
+  if {![llength $paths]} {
+    break
+  }
+  set candidates [dict create]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        dict set candidates [get_full_name $pin] 1
+      }
+    }
+  }
+  set endpoints [llength $paths]
+  unset paths
+  set count 0
+  foreach pin_name [dict keys $candidates] {
+    set pin [get_pins $pin_name]
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[drives_clock $inst]} {
+      continue
+    }
+    set twin [vt_twin $inst SL]
+    if {$twin eq "" || [get_property $pin slack_min] < $hold_reserve} {
+      continue
+    }
+    replace_cell [get_cells -of_objects $pin] [lindex [get_lib_cells */[$twin getName]] 0]
+    incr count
+  }
+  read_parasitics $spef
+  puts "Route ECO: setup pass $pass, $endpoints endpoints under $setup_target ps, $count cells moved to SLVT"
+  incr swapped_setup $count
+  if {!$count} {
+    break
+  }
+}
+
 # Speed up the drivers of slow transitions
 # Each net with a pin over its slew limit gets its driver in SLVT, the strongest flavour, where hold allows.
 set swapped_slew 0
@@ -147,7 +193,7 @@ dict for {net_name slack} $slow_nets {
   incr swapped_slew
 }
 read_parasitics $spef
-puts "Route ECO: $swapped_hold cells moved to RVT for hold, $swapped_slew drivers moved to SLVT for slew"
+puts "Route ECO: $swapped_hold cells moved to RVT for hold, $swapped_setup to SLVT for setup, $swapped_slew drivers to SLVT for slew"
 
 report_state "after repair"
 report_check_types -max_slew -violators -digits 1
