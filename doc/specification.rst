@@ -725,7 +725,7 @@ um width. Sign-off's ``power.sources`` lists those points for each bump.
    * - M1, M2
      - Rails along the cell rows
    * - M5, M6
-     - Straps that join the rails and the macros' M4 power pins
+     - Straps that join the rails and the macros' M4 power pins, with M5 at 1.08 um per pair over the count memories
    * - M7
      - Regular mesh of narrow straps that leaves most of the layer to signals
    * - M8, M9
@@ -743,6 +743,11 @@ workload it drew 100.5 mW, not the 50 to 55 mW above, because sign-off counts ea
 for a ``fakeram_256x64`` and 5.5 mW for a ``fakeregfile_128x64`` at the workload) and adds the 3.0 and 2.0 mW of the
 limits to it. Its drop was 7.1% on VDD and 4.8% on VSS, worst at the west count memories, where at the worst-case bump
 origin two VDD bumps covered no VDD strap. The grid above is the change that followed.
+
+With that grid, run A4 dropped 2.29% on VDD and 3.29% on VSS. The worst VSS node was the north-west count memory, 4.7
+mV above the cells beside it, because the core grid's M5 pitch of 5.4 um leaves one strap of each rail over a register
+file only 8.36 um wide. The count memories therefore have a grid of their own, with M5 straps at 1.08 um per pair, so
+that each rail has seven or eight straps over the memory and as many more cuts from its M4 pins up to M6.
 
 Cells may use SLVT for at most 32% of the instances. LVT is not restricted.
 
@@ -806,3 +811,12 @@ Second-pass check (R5-2)
    the slots of the next lane or bucket, and no error is raised. The check now uses the per-lane tuple count and a
    CRC-32 over the lane's valid keys in arrival order. Both passes must therefore carry the same tuples in the same
    beats, lanes and order.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6830a87, and the files in ``rtl/`` have not changed since. The first full layout pass
+called for one last change: the small register arrays are declared packed and ``m_axis_tkeep`` is driven from one
+register, so that synthesis keeps every flip-flop under its RTL name and the final netlist can be compared with the
+RTL register by register. The behaviour at the ports is unchanged. From now on, a change to the RTL needs a reason from
+a report, a review or a failing test, and is listed in this section with that reason.
