@@ -71,8 +71,8 @@ and R5-2.
        route figures for both revisions.
      - The floorplan check in CI on the synthesized netlist with a stated tolerance, and the placed figures in the run
        records.
-     - The floorplan check passes in runs A4 (45.0% synthesized, 49.3% placed, 52.5% routed) and B2 (50.2% and
-       54.9%)
+     - The floorplan check passes in runs A4 (45.0% synthesized, 49.3% placed, 52.5% routed), A5 (45.0% and 49.2%
+       placed) and B3 (50.2% and 54.9%)
    * - DR-7 One feed point a bump uses the whole IR budget
      - 50 to 55 mW over 0.036 mm2 puts about 6 to 8 mA on a bump. Scaled from a measured grid (2.7% at 5.7 mA a
        bump), one feed point a bump gives 3.0 to 3.7% against the limit of 3%, and a sparse M7 makes it worse. This is
@@ -82,8 +82,9 @@ and R5-2.
        current. The grid script fixes pitches and widths.
      - Sign-off's ``ir`` check on both revisions, with the drop of each rail in a run record.
      - Fails in run A2R: 7.1% on VDD and 4.8% on VSS at 100.5 mW, twice the estimate. With M8 and M9 at 8 um per
-       rail and feed points along each strap under a pad, run A4 gives 2.29% on VDD and 3.29% on VSS, which is
-       listed as pending. Revision B not yet run
+       rail and feed points along each strap under a pad, run A4 gives 2.29% on VDD and 3.29% on VSS, worst at a
+       count memory. With M5 straps at 1.08 um over the count memories, run A5 passes with 1.99% on VDD and 2.70%
+       on VSS. Revision B not yet run
    * - DR-8 Second-pass check misses a changed bucket mix
      - Lane 0 carries buckets {10, 12} in the first pass and {11, 11} in the second, with equal count and equal bucket
        sum. Its tuples overwrite lane 1's slot in bucket 11 and the first slot of bucket 12, with no error.

@@ -54,7 +54,7 @@ change that renames those registers breaks the files. The GDS is ``6_final.gds``
    * - Power
      - VDD and VSS straps on M8 and M9. M9 is the block's power pin layer
 
-The die is sized at synthesis, so it is fixed with the RTL. The figures above are those of run A4 (see the runs
+The die is sized at synthesis, so it is fixed with the RTL. The figures above are those of run A5 (see the runs
 table).
 
 Clocks and resets
@@ -115,7 +115,7 @@ Power
 -----
 
 The block expects the chip's bumps of 16 um on a 40 um grid, alternating VDD and VSS, to land on its M9 straps. It
-draws 100.5 mW at the workload (run A4, sign-off's figure, which counts each memory's Liberty power and the 3.0 and
+draws 100.5 mW at the workload (run A5, sign-off's figure, which counts each memory's Liberty power and the 3.0 and
 2.0 mW of the limits on top). The static drop inside the block
 is limited to 3% of the supply on each rail. The whole 3% is the block's own, so the chip's grid above M9 needs its own
 budget.
@@ -123,8 +123,10 @@ budget.
 Measured figures
 ----------------
 
-Run A4 gives a clock insertion delay of 400 to 472 ps at SS to the register clock pins (mean 441 ps, the tree
-script's figure), port-register skew of 38.8 ps at SS, and 100.5 mW at the workload at TT, of which the memories take
-about 82 mW. Hold at FF closes with 1.0 ps to spare inside the block, so the chip should leave the block's boundary
-paths the margin its own flat timing needs. Timing through the macros rests on their typical-only Liberty, derated by
-10%, so every figure that includes them is an estimate.
+Run A5 gives a clock insertion delay of 373 to 492 ps at SS to the register clock pins (mean 425 ps, the tree
+script's figure) and a mean register arrival of 371 ps at SS in sign-off. The port registers of ``clk`` spread by up
+to 61.2 ps at SS against the limit of 50 ps, because the west input registers of ``u_ingress`` sit on one late clock
+branch. Hold at FF misses by 2.0 ps on five of those inputs inside the block, so until this is repaired the chip
+must give ``s_axis_tdata`` at least that much more hold at the block's pins. The workload draws 100.5 mW at TT, of
+which the memories take about 82 mW, and the static drop is 1.99% on VDD and 2.70% on VSS. Timing through the macros
+rests on their typical-only Liberty, derated by 10%, so every figure that includes them is an estimate.

@@ -40,9 +40,9 @@ typical-only Liberty and are estimates.
 
 Clock tree, routing and GDS of revision A. For A2R, setup and hold are the flow's final report with its own
 extraction, and DRC is the router's count after its last iteration. For A3, which stopped after global route, they
-are the repair's own figures with global-route parasitics. For A4 they come from ``scripts/report_timing.tcl`` with the
-flow's extraction read at each corner, after the repair on the routed database. Overflow is that of global route. The
-last column counts hold buffers. Sign-off's figures for A4 are in its record.
+are the repair's own figures with global-route parasitics. For A4 and A5 they come from ``scripts/report_timing.tcl`` with
+the flow's extraction read at each corner, after the repair on the routed database. Overflow is that of global route. The
+last column counts hold buffers. Sign-off's figures for A4 and A5 are in their records.
 
 .. list-table::
    :header-rows: 1
@@ -84,6 +84,15 @@ last column counts hold buffers. Sign-off's figures for A4 are in its record.
      - 0
      - 0
      - 5,385
+   * - A5
+     - RTL 6830a87, flow c08902d
+     - GDS
+     - +17.0
+     - 0
+     - -6.4
+     - 0
+     - 0
+     - 4,583
 
 Revision B:
 
@@ -118,9 +127,20 @@ Revision B:
      - 628
      - not run
      - 18,115
+   * - B3
+     - RTL 6830a87, flow bba99ba
+     - global route (stopped)
+     - +82.7
+     - 0
+     - not measured
+     - 860
+     - not run
+     - not measured
 
-The layout pictures are written by ``scripts/layout_picture.tcl`` (OpenROAD under ``xvfb-run``) and reduced to 60%
-and 64 colours with ImageMagick's ``convert``.
+The layout pictures are written by ``scripts/layout_picture.tcl`` and reduced to 60% and 64 colours with
+ImageMagick's ``convert``. The script opens the viewer itself, so it is run as ``xvfb-run -a openroad -no_init
+scripts/layout_picture.tcl`` with ``HJE_PICTURE_DB`` and ``HJE_PICTURE`` set, and without ``-gui``, which leaves the
+script waiting.
 
 Records:
 
@@ -133,3 +153,4 @@ Records:
    a2r-layout
    a4-layout
    b2-placement
+   a5-layout
