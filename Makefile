@@ -270,6 +270,12 @@ $(LAYOUT_RESULTS)/5_2_route.odb: $(LAYOUT_RESULTS)/5_2_drt.odb flow/route_eco.tc
 	$(layout) $(ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
 	$(layout) run RUN_SCRIPT=$(CURDIR)/flow/route_eco_apply.tcl RUN_LOG_NAME_STEM=5_2_route_eco_apply
 
+# Repair with new cells on the routed database, in place of its 5_2_route.odb: a trial, not yet a stage of final
+.PHONY: route-eco-buffers
+route-eco-buffers:
+	$(layout) $(ECO_SETTINGS) HJE_ECO_DELAY_CELL=HB1xp67_ASAP7_75t_R run RUN_SCRIPT=$(CURDIR)/flow/route_eco_buffers.tcl \
+	  RUN_LOG_NAME_STEM=5_2_route_eco_buffers
+
 $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_RESULTS)/5_2_route.odb
 	$(layout) do-5_3_fillcell do-5_route do-5_route.sdc
 

@@ -1,0 +1,106 @@
+# Routed-database repair by buffers
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+set block [ord::get_db_block]
+
+# Read the constraints as after the tree, with scan_en free
+set ::clock_tree_built 1
+foreach file $::env(HJE_CTS_SDC) {
+  read_sdc $file
+}
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
+# Time with the routed extraction
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
+}
+proc report_state {label} {
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  puts [format "Buffer ECO: %s, %d setup and %d hold violations, %d slew violations" $label \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] [sta::max_slew_violation_count]]
+}
+report_state "before repair"
+
+# Hold every placed cell in place
+# Only the new buffers may be legalized, so that no wire of an untouched net loses its pins.
+set before [dict create]
+set locked {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+
+# Split the nets over their slew limit
+repair_design -verbose
+
+# Delay cell ahead of each hold endpoint that keeps enough setup slack
+# The endpoints are named first, because an inserted buffer invalidates the paths found before it.
+set hold_margin $::env(HJE_ECO_HOLD_MARGIN)
+set setup_reserve $::env(HJE_ECO_SETUP_RESERVE)
+set delay_cell [lindex [get_lib_cells */$::env(HJE_ECO_DELAY_CELL)] 0]
+set dbu [$block getDbUnitsPerMicron]
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+  lappend endpoints [get_full_name [get_property $path endpoint]]
+}
+set index 0
+foreach pin_name $endpoints {
+  set pin [get_pins $pin_name]
+  if {[get_property $pin slack_max] < $setup_reserve} {
+    puts "Buffer ECO: [get_full_name $pin] keeps [format %.1f [get_property $pin slack_max]] ps of setup, left"
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+  incr index
+}
+puts "Buffer ECO: $index delay cells inserted"
+
+# Legalize the new cells
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Remove the wires of every net whose pins changed or moved
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "Buffer ECO: wires of [dict size $touched] nets removed"
+global_connect
+global_route -end_incremental
+
+# Route the changed nets and repair the router's markers
+set arguments [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1 -droute_end_iter 64]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+  lappend arguments -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$arguments
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
