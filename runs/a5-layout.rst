@@ -271,8 +271,10 @@ What failed or stays open:
   port registers over. These are the same west input registers, on the same late branch as the hold misses. The
   tree script's estimate had put the register pins at 373 to 492 ps, a wider spread than A4's 400 to 472 ps, and
   routing lengthened that branch further. A4 read 38.8 ps.
-- Clock-pin slew of 104.4 ps at TT on ``u_apb_reset_sync.meta_q``, one ``pclk`` pin, against 60 ps; SS and FF
-  pass. The cause is not yet found.
+- Clock-pin slew of 104.4 ps at TT on ``u_apb_reset_sync.meta_q``, one ``pclk`` pin, against 60 ps. The
+  synchronizer stands by the ``presetn`` pin on the south edge, but the tree hung it on the leaf net of the APB
+  registers at the north edge, so its clock wire crosses the die. The clock script gives slow clock pins a buffer of
+  their own only on ``clk``; ``pclk`` needs the same.
 - Slew on 37 ``SE`` pins of bank tile 5 in every mode and corner, up to 364 ps against 320 ps (pending).
 
 ``clocks`` failed outside the pending list, so the verdict is SIGNOFF FAIL. Its five items were then added to

@@ -71,8 +71,9 @@ Open:
 - The sign-off verdict on run A5 is SIGNOFF FAIL. `clocks` failed on port-register skew (61.2 ps against 50 at SS)
   and on one `pclk` clock-pin slew (104.4 ps at TT). These were then added to `signoff/pending`, and `slack` (hold
   at FF, -2.0 ps on 5 endpoints) and `electrical` (slew on 37 `SE` pins) stood there already. The skew and the hold
-  misses share one cause: the routed wire of one clock branch to the west input registers of `u_ingress`. The cause of
-  the `pclk` slew is not yet found.
+  misses share one cause: the routed wire of one clock branch to the west input registers of `u_ingress`. The `pclk`
+  slew is on the south reset synchronizer, which the tree hung on a north leaf; the clock script splits slow clock
+  pins off on `clk` only.
 - A repair that inserts delay cells and buffers and routes only the changed nets (`flow/route_eco_buffers.tcl`) was
   tried on a copy of A5's routed database and routed clean, but it is not yet a stage of `make final` and has no
   sign-off run (see `runs/a5-layout.rst`).
