@@ -308,9 +308,10 @@ from the incremental global route.
    [INFO DRT-0199]   Number of violations = 0.
 
 The router kept the other wires: 80 markers at its first check, against 932,703 when A2R's first trial routed every
-net again, and none after four iterations. The repair is not yet a stage of ``make final``, and the trial's database
-has had no sign-off run, so its effect on the hold, skew and slew misses is not yet measured. A split of the late
-clock branch is not part of it.
+net again, and none after four iterations. ``make final`` in the copy then gave, with the flow's extraction, setup
++17.0 ps and hold +1.1 ps in ``func`` (A5: -6.4 ps) and hold +1.4 ps in ``shift``. The repair is not yet a stage of
+``make final``, and the trial's database has had no sign-off run, so sign-off's hold, port skew and slew on it are not
+measured. A split of the late clock branch, which the port skew needs, is not part of it.
 
 Revision B, run B3
 ------------------

@@ -75,8 +75,8 @@ Open:
   slew is on the south reset synchronizer, which the tree hung on a north leaf; the clock script splits slow clock
   pins off on `clk` only.
 - A repair that inserts delay cells and buffers and routes only the changed nets (`flow/route_eco_buffers.tcl`) was
-  tried on a copy of A5's routed database and routed clean, but it is not yet a stage of `make final` and has no
-  sign-off run (see `runs/a5-layout.rst`).
+  tried on a copy of A5's routed database. It routed clean and lifted hold to +1.1 ps in the flow's own timing, but
+  it is not yet a stage of `make final` and has no sign-off run (see `runs/a5-layout.rst`).
 - Sign-off counts each memory's Liberty power and adds the 3.0 and 2.0 mW of the limits on top, so the workload
   power is 100.5 mW against the 50 to 55 mW planned, and the IR drop is checked at that power. The requirement reads
   as 3.0 and 2.0 mW for each memory, so the locked `power.macro_mw` may overstate it.
