@@ -278,7 +278,8 @@ What failed or stays open:
 - Slew on 37 ``SE`` pins of bank tile 5 in every mode and corner, up to 364 ps against 320 ps (pending).
 
 ``clocks`` failed outside the pending list, so the verdict is SIGNOFF FAIL. Its five items were then added to
-``signoff/pending``. The other 25 checks pass, the record was written to ``runs/signoff.csv``, and the DRC deck found
+``signoff/pending``, and ``signoff run signoff/hje.toml --only clocks`` on the same database then ended at ``OPEN
+clocks`` with each failing item under its row. The other 25 checks pass, the record was written to ``runs/signoff.csv``, and the DRC deck found
 no violation on its 80 windows (67,574 markers lie in the rules that stock blocks also break, which the check does
 not judge).
 

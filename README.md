@@ -62,8 +62,8 @@ Closed:
   scan shift simulation (all 50 chains of the final netlist) and the pin comparison of the revisions. Each is seen to
   fail on a bad input in `tests/checks/` (`make check-bad-inputs`, `make scan-sim-bad-input`,
   `make compare-pins-bad-input`). All pass on run A5.
-- CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 8420db6 with an empty HOME in 28 minutes,
-  while a layout run held 8 of the 15 cores. The sign-off function checks (7 minutes) now run beside the flow chain
+- CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit 73ebe03 with an empty HOME in 28 minutes,
+  while other runs held most of the 15 cores. The sign-off function checks (7 minutes) now run beside the flow chain
   (23 minutes to global placement and its checks).
 
 Open:
