@@ -1,9 +1,8 @@
 Design review
 =============
 
-Before design work started, the plan was reviewed by reviewers who had no part in it and who had only the requirements
-and the plan. They reported a fault only when a concrete failing case showed it. A second review of the plan added R5-1
-and R5-2.
+Before design work started, the plan was reviewed against the requirements alone. A fault was recorded only when a
+concrete failing case showed it. A second review of the plan added R5-1 and R5-2.
 
 .. list-table::
    :header-rows: 1
