@@ -87,57 +87,57 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The script is openroad's main script, not a sourced hook, so it ends in one place rather than by return
 if {![dict size $touched]} {
   puts "Buffer ECO: no cell added or changed, database written as it was"
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
-  return
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+} else {
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-}
-puts "Buffer ECO: wires of [dict size $touched] nets removed"
+  puts "Buffer ECO: wires of [dict size $touched] nets removed"
 
-# Record the other nets' wires, to show that the router leaves them as they are
-proc wire_shapes {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return ""
+  # Record the other nets' wires, to show that the router leaves them as they are
+  proc wire_shapes {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      return ""
+    }
+    return [list [$wire getLength] [$wire count]]
   }
-  return [list [$wire getLength] [$wire count]]
-}
-set kept [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
-    dict set kept [$net getName] [wire_shapes $net]
+  set kept [dict create]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+      dict set kept [$net getName] [wire_shapes $net]
+    }
   }
-}
-global_connect
-global_route -end_incremental
+  global_connect
+  global_route -end_incremental
 
-# Route the changed nets and repair the router's markers
-set arguments [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1 -droute_end_iter 64]
-if {[env_var_exists_and_non_empty OR_SEED]} {
-  lappend arguments -or_seed $::env(OR_SEED)
-}
-detailed_route {*}$arguments
-
-# Stop on any router marker, and count the other nets whose wires changed
-set markers [drt::detailed_route_num_drvs]
-if {$markers} {
-  error "route_eco_buffers.tcl: $markers router markers left, see 5_2_eco_drc.rpt"
-}
-set changed {}
-dict for {name shapes} $kept {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [wire_shapes $net] ne $shapes} {
-    lappend changed $name
+  # Route the changed nets and repair the router's markers
+  set arguments [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1 -droute_end_iter 64]
+  if {[env_var_exists_and_non_empty OR_SEED]} {
+    lappend arguments -or_seed $::env(OR_SEED)
   }
-}
-puts "Buffer ECO: 0 router markers; [llength $changed] of [dict size $kept] other nets changed their wires"
-if {[llength $changed]} {
-  puts "Buffer ECO: changed: [lrange $changed 0 49]"
+  detailed_route {*}$arguments
+
+  # Stop on any router marker, and count the other nets whose wires changed
+  set markers [drt::detailed_route_num_drvs]
+  if {$markers} {
+    error "route_eco_buffers.tcl: $markers router markers left, see 5_2_eco_drc.rpt"
+  }
+  set changed {}
+  dict for {name shapes} $kept {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [wire_shapes $net] ne $shapes} {
+      lappend changed $name
+    }
+  }
+  puts "Buffer ECO: 0 router markers; [llength $changed] of [dict size $kept] other nets changed their wires"
+  if {[llength $changed]} {
+    puts "Buffer ECO: changed: [lrange $changed 0 49]"
+  }
 }
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
