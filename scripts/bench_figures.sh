@@ -2,7 +2,7 @@
 # Bench figures of the RTL and the final netlists
 
 # Each argument is LABEL=FOLDER, a folder with the workload and latency logs of one netlist. A gate-level folder
-# holds one log for each start, and all starts must agree.
+# holds one log for each start (ones, seed1 to seed3), and all starts must agree.
 
 set -euo pipefail
 
@@ -22,7 +22,8 @@ for argument in "$@"; do
   labels+=("$label")
   echo "bench_figures: reading $label from $folder" >&2
   for test in workload latency; do
-    logs=("$folder"/run.test="$test".log "$folder"/run.test="$test",*.log)
+    # The bench names a run's log run.test=NAME.log, gate-level simulation run.test=NAME.START.log
+    logs=("$folder"/run.test="$test".log "$folder"/run.test="$test",*.log "$folder"/run.test="$test".*.log)
     found=0
     for log in "${logs[@]}"; do
       [ -f "$log" ] || continue
