@@ -42,6 +42,74 @@ global_route -start_incremental
 # Split the nets over their slew limit
 repair_design -verbose
 
+# Clock pins over the slew target on the routed wires get a copy of their leaf buffer
+# The tree splits slow clock pins on placement estimates, and a routed leaf can still end over the limit. The copy
+# takes the slow pins at their centre from the same parent net, so their insertion keeps its number of stages. A
+# leaf driven by anything other than a buffer is left and reported.
+set clock_slew_target $::env(HJE_ECO_CLOCK_SLEW_PS)
+set slow_clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $clock_slew_target} {
+    dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set dbu [$block getDbUnitsPerMicron]
+set split_leaves {}
+set clone_index 0
+dict for {net_name pins} $slow_clock_pins {
+  set leaf [$block findNet $net_name]
+  set driver [lindex [$leaf getITerms] 0]
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  set driver_inst [$driver getInst]
+  set master [$driver_inst getMaster]
+  if {![$driver isOutputSignal] || ![string match BUF* [$master getName]]} {
+    puts "Buffer ECO: [llength $pins] clock pins of $net_name over $clock_slew_target ps left, driver is not a buffer"
+    continue
+  }
+  set parent ""
+  foreach iterm [$driver_inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set parent [$iterm getNet]
+    }
+  }
+  set worst 0.0
+  set x 0
+  set y 0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set count [llength $pins]
+  set clone [odb::dbInst_create $block $master clkbuf_eco_$clone_index]
+  set clone_net [odb::dbNet_create $block clknet_eco_$clone_index]
+  $clone_net setSigType CLOCK
+  foreach iterm [$clone getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $parent
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $clone_net
+    }
+  }
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $clone_net
+  }
+  $clone setLocation [expr {$x / $count}] [expr {$y / $count}]
+  $clone setPlacementStatus PLACED
+  lappend split_leaves $leaf
+  puts [format "Buffer ECO: %d clock pins of %s up to %.1f ps moved to a copy of %s (%s) on %s" $count $net_name \
+    $worst [$driver_inst getName] [$master getName] [$parent getName]]
+  incr clone_index
+}
+puts "Buffer ECO: $clone_index clock leaves split"
+
 # Delay cell ahead of each hold endpoint that keeps enough setup slack
 # The endpoints are named first, because an inserted buffer invalidates the paths found before it.
 set hold_margin $::env(HJE_ECO_HOLD_MARGIN)
@@ -86,6 +154,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach leaf $split_leaves {
+  dict set touched [$leaf getName] $leaf
 }
 # The script is openroad's main script, not a sourced hook, so it ends in one place rather than by return
 if {![dict size $touched]} {
