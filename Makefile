@@ -442,7 +442,9 @@ views-b:
 # Each check runs even when one before it fails, and the target fails at the end if any did. The two sign-off runs
 # go side by side with 7 jobs each.
 SIGNOFF_OUT := build/signoff
-# --record after a change that moves the main figures, so that runs/signoff.csv can be committed
+# SIGNOFF_ARGS=--record after a change that moves the main figures, so that runs/signoff.csv can be committed, and
+# SIGNOFF_ARGS=--release for a release, which compares the figures with that file; the sign-off command refuses both
+# in one run
 SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-checks
 signoff: SHELL := /bin/bash
