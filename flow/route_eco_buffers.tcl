@@ -57,7 +57,8 @@ set dbu [$block getDbUnitsPerMicron]
 set split_leaves {}
 set clone_index 0
 dict for {net_name pins} $slow_clock_pins {
-  set leaf [$block findNet $net_name]
+  # The database net from the timing graph's, since a timing name escapes characters that the database's does not
+  set leaf [sta::sta_to_db_net [get_nets -of_objects [lindex $pins 0]]]
   set driver [lindex [$leaf getITerms] 0]
   foreach iterm [$leaf getITerms] {
     if {[$iterm isOutputSignal]} {
