@@ -42,10 +42,36 @@ global_route -start_incremental
 # Split the nets over their slew limit
 repair_design -verbose
 
+# Delay cell ahead of each hold endpoint that keeps enough setup slack
+# The endpoints are named first, because an inserted buffer invalidates the paths found before it.
+set hold_margin $::env(HJE_ECO_HOLD_MARGIN)
+set setup_reserve $::env(HJE_ECO_SETUP_RESERVE)
+set delay_cell [lindex [get_lib_cells */$::env(HJE_ECO_DELAY_CELL)] 0]
+set dbu [$block getDbUnitsPerMicron]
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
+  lappend endpoints [get_full_name [get_property $path endpoint]]
+}
+set index 0
+foreach pin_name $endpoints {
+  set pin [get_pins $pin_name]
+  if {[get_property $pin slack_max] < $setup_reserve} {
+    puts "Buffer ECO: [get_full_name $pin] keeps [format %.1f [get_property $pin slack_max]] ps of setup, left"
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+  incr index
+}
+puts "Buffer ECO: $index delay cells inserted"
+
 # Clock pins over the slew target on the routed wires get a copy of their leaf buffer
 # The tree splits slow clock pins on placement estimates, and a routed leaf can still end over the limit. The copy
 # takes the slow pins at their centre from the same parent net, so their insertion keeps its number of stages. A
-# leaf driven by anything other than a buffer is left and reported.
+# leaf driven by anything other than a buffer is left and reported. This comes after the hold repair, because the
+# copies' nets have no extracted parasitics until they are routed, and hold judged with them would be wrong.
 set clock_slew_target $::env(HJE_ECO_CLOCK_SLEW_PS)
 set slow_clock_pins [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -111,31 +137,6 @@ dict for {net_name pins} $slow_clock_pins {
 }
 puts "Buffer ECO: $clone_index clock leaves split"
 
-# Delay cell ahead of each hold endpoint that keeps enough setup slack
-# The endpoints are named first, because an inserted buffer invalidates the paths found before it.
-set hold_margin $::env(HJE_ECO_HOLD_MARGIN)
-set setup_reserve $::env(HJE_ECO_SETUP_RESERVE)
-set delay_cell [lindex [get_lib_cells */$::env(HJE_ECO_DELAY_CELL)] 0]
-set dbu [$block getDbUnitsPerMicron]
-set endpoints {}
-foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1] {
-  lappend endpoints [get_full_name [get_property $path endpoint]]
-}
-set index 0
-foreach pin_name $endpoints {
-  set pin [get_pins $pin_name]
-  if {[get_property $pin slack_max] < $setup_reserve} {
-    puts "Buffer ECO: [get_full_name $pin] keeps [format %.1f [get_property $pin slack_max]] ps of setup, left"
-    continue
-  }
-  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-  insert_buffer -buffer_cell $delay_cell -net [get_nets -of_objects $pin] -load_pins $pin \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-  incr index
-}
-puts "Buffer ECO: $index delay cells inserted"
-
 # Legalize the new cells
 detailed_placement
 foreach inst $locked {
@@ -193,7 +194,35 @@ if {![dict size $touched]} {
   if {[env_var_exists_and_non_empty OR_SEED]} {
     lappend arguments -or_seed $::env(OR_SEED)
   }
-  detailed_route {*}$arguments
+  # A pin beside a new cell can lose its access point (DRT-1231) on a net that was not touched. The wires of that
+  # pin's instance are then removed as well and the route runs again, three times at most.
+  set attempt 1
+  while {[catch {detailed_route {*}$arguments} message]} {
+    if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $message -> pin_name]} {
+      error "route_eco_buffers.tcl: detailed route failed on attempt $attempt: $message"
+    }
+    # The database keeps the netlist's escaped brackets; the name is tried with and without them
+    set inst_name [join [lrange [split $pin_name /] 0 end-1] /]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "route_eco_buffers.tcl: DRT-1231 names $pin_name, whose instance is not in the database"
+    }
+    set removed 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set touched [$net getName] $net
+        dict unset kept [$net getName]
+        incr removed
+      }
+    }
+    puts "Buffer ECO: attempt $attempt stopped at $pin_name without an access point; wires of $removed nets of [$inst getName] removed"
+    incr attempt
+  }
 
   # Stop on any router marker, and count the other nets whose wires changed
   set markers [drt::detailed_route_num_drvs]
