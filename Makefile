@@ -218,10 +218,11 @@ LAYOUT_HOLD_MARGIN ?= 5
 LAYOUT_SLEW_MARGIN ?= 15
 
 # Targets of the repair on the routed database, whose parasitics are extracted: hold slack to reach, setup slack that
-# a cell must keep to be slowed down, setup slack to reach, hold slack that a cell must keep to be sped up, and the
-# clock-pin slew at SS above which a routed leaf is split (sign-off's limit is 60 ps at TT, a few ps under SS)
+# a cell must keep to be slowed down, setup slack to reach, and hold slack that a cell must keep to be sped up.
+# HJE_ECO_CLOCK_SLEW_PS=55 would also copy the leaf buffer of clock pins over 55 ps at SS; it is off, because the
+# incremental detailed route after it stopped with DRT-1231 on untouched pins in both revisions of run R1.
 ECO_SETTINGS = HJE_CTS_SDC="$(LAYOUT_SDC)" HJE_ECO_HOLD_MARGIN=1 HJE_ECO_SETUP_RESERVE=15 \
-  HJE_ECO_SETUP_MARGIN=2 HJE_ECO_HOLD_RESERVE=10 HJE_ECO_CLOCK_SLEW_PS=55
+  HJE_ECO_SETUP_MARGIN=2 HJE_ECO_HOLD_RESERVE=10
 # Filler without decap, because decap cells added after routing can break spacing to the wires
 layout = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk HJE_ROOT=$(CURDIR) \
   WORK_HOME=$(LAYOUT_HOME) FLOW_VARIANT=base NUM_CORES=$(LAYOUT_CORES) DONT_USE_CELLS="$(DONT_USE)" \

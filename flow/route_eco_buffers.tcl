@@ -72,9 +72,10 @@ puts "Buffer ECO: $index delay cells inserted"
 # takes the slow pins at their centre from the same parent net, so their insertion keeps its number of stages. A
 # leaf driven by anything other than a buffer is left and reported. This comes after the hold repair, because the
 # copies' nets have no extracted parasitics until they are routed, and hold judged with them would be wrong.
-set clock_slew_target $::env(HJE_ECO_CLOCK_SLEW_PS)
+# It runs only when HJE_ECO_CLOCK_SLEW_PS is set, since the flow leaves it off (see the Makefile).
+set clock_slew_target [expr {[env_var_exists_and_non_empty HJE_ECO_CLOCK_SLEW_PS] ? $::env(HJE_ECO_CLOCK_SLEW_PS) : ""}]
 set slow_clock_pins [dict create]
-foreach pin [all_registers -clock_pins] {
+foreach pin [expr {$clock_slew_target eq "" ? {} : [all_registers -clock_pins]}] {
   if {[get_property $pin slew_max] > $clock_slew_target} {
     dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
   }
@@ -194,35 +195,7 @@ if {![dict size $touched]} {
   if {[env_var_exists_and_non_empty OR_SEED]} {
     lappend arguments -or_seed $::env(OR_SEED)
   }
-  # A pin beside a new cell can lose its access point (DRT-1231) on a net that was not touched. The wires of that
-  # pin's instance are then removed as well and the route runs again, three times at most.
-  set attempt 1
-  while {[catch {detailed_route {*}$arguments} message]} {
-    if {$attempt >= 3 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $message -> pin_name]} {
-      error "route_eco_buffers.tcl: detailed route failed on attempt $attempt: $message"
-    }
-    # The database keeps the netlist's escaped brackets; the name is tried with and without them
-    set inst_name [join [lrange [split $pin_name /] 0 end-1] /]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ ""} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "route_eco_buffers.tcl: DRT-1231 names $pin_name, whose instance is not in the database"
-    }
-    set removed 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        dict set touched [$net getName] $net
-        dict unset kept [$net getName]
-        incr removed
-      }
-    }
-    puts "Buffer ECO: attempt $attempt stopped at $pin_name without an access point; wires of $removed nets of [$inst getName] removed"
-    incr attempt
-  }
+  detailed_route {*}$arguments
 
   # Stop on any router marker, and count the other nets whose wires changed
   set markers [drt::detailed_route_num_drvs]
