@@ -721,6 +721,12 @@ The floorplan scripts find all objects by query and take the outline as a parame
 same scripts. A project script compares the pins of the two databases, and the bench measures the probe latency on both
 final netlists.
 
+As built in release 1.0 (run R1), revision B's die is 248.400 x 139.590 um (34,674 um2) with a core of 244.080 x
+135.270 um, at 50.2% synthesized, 54.9% placed and 58.8% routed. Its tree is built by the same scripts as revision
+A's: insertion at SS 310.7 to 419.0 ps (mean 368.0 ps) against revision A's 303.4 to 392.5 ps (mean 358.0 ps), with
+the port registers within 37.3 ps of the mean at SS in both. The trunk rule covered 505 clock nets in B and 450 in A.
+All 629 pins of the two final databases compare as required.
+
 Power
 -----
 

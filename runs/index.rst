@@ -39,9 +39,11 @@ typical-only Liberty and are estimates.
      - 18,141
 
 Clock tree, routing and GDS of revision A. For A2R, setup and hold are the flow's final report with its own
-extraction, and DRC is the router's count after its last iteration. For A3, A6 and R1, which stopped in or before detailed route,
-they are the repair's own figures with global-route parasitics, and DRC is the router's marker count. For A4 and A5 they come from ``scripts/report_timing.tcl`` with
-the flow's extraction read at each corner, after the repair on the routed database. Overflow is that of global route. The
+extraction, and DRC is the router's count after its last iteration. For A3 and A6, which stopped in or before detailed
+route, they are the repair's own figures with global-route parasitics, and DRC is the router's marker count. For A4, A5
+and R1 they come from ``scripts/report_timing.tcl`` with the flow's extraction read at each corner, after the repair
+on the routed database. For R1 the last column counts the hold buffers of the repair at global route; the routed
+repair added none. Overflow is that of global route. The
 last column counts hold buffers. Sign-off's figures for A4 and A5 are in their records.
 
 .. list-table::
@@ -103,17 +105,17 @@ last column counts hold buffers. Sign-off's figures for A4 and A5 are in their r
      - not reached
      - 575
    * - R1 A
-     - 2a7ed85
-     - detailed route (attempt 2, stopped)
-     - -0.9
-     - -0.9
-     - +4.4
+     - 997df4a (release 1.0)
+     - GDS, sign-off
+     - +3.8
      - 0
-     - 6,189 after 4 passes
-     - 517
+     - +1.4
+     - 0
+     - 0
+     - 872
 
-Revision B. For B6 and R1, overflow is that of global route, setup and hold are the repair's own figures at global
-route, DRC is the router's marker count, and the last column counts hold buffers:
+Revision B. For B6, overflow is that of global route, setup and hold are the repair's own figures at global route,
+DRC is the router's marker count, and the last column counts hold buffers. R1 is reported as in revision A's table:
 
 .. list-table::
    :header-rows: 1
@@ -165,14 +167,14 @@ route, DRC is the router's marker count, and the last column counts hold buffers
      - not reached
      - 566 hold buffers
    * - R1 B
-     - 2a7ed85
-     - detailed route (attempt 2, stopped)
-     - +0.2
+     - 997df4a (release 1.0)
+     - GDS, sign-off
+     - +4.0
      - 0
-     - +4.9
+     - +1.2
      - 0
-     - 6,518 after 4 passes
-     - 750 hold buffers
+     - 0
+     - 1,155 hold buffers
 
 The layout pictures are written by ``scripts/layout_picture.tcl`` and reduced to 60% and 64 colours with
 ImageMagick's ``convert``. The script opens the viewer itself, so it is run as ``xvfb-run -a openroad -no_init

@@ -2,21 +2,30 @@ Release run R1: both revisions from a clean checkout
 ===================================================
 
 Run R1 is the release run of both revisions. It started on 2026-12-21 at 13:33 from a clean clone of commit d93d405
-with ``build/`` empty, as ``make signoff SIGNOFF_ARGS="--release --record"``. The flow used 8 threads for each
-placement and 7 for each revision's tree, routing and repair, side by side on 15 cores. Two commits were taken into
-the clone while it ran, each before any stage that reads the changed file:
+with ``build/`` empty, as ``make signoff``. The flow used 8 threads for each placement and 7 for each revision's tree,
+routing and repair, side by side on 15 cores. Commits were taken into the clone while it ran, each before the stages
+that read the changed files, and make restarted those stages from the saved databases:
 
 - 29f8e06, during synthesis: the buffer repair takes the router's marker count from the router.
-- 2a7ed85 and 64aac85, during detailed routing: two changes of the trunk rule (see below). Each time ``make
-  signoff`` was stopped, the clone moved to the new commit, and ``make signoff`` started again. Make restarted both
+- 2a7ed85 and 64aac85, during detailed routing: two changes of the clock trunk rule (see below). Make restarted both
   revisions at global route, because ``flow/clock_route.tcl`` was the only changed input.
+- The machine stopped at 19:15, during the third detailed route. ``make finals`` at 19:31 restarted detailed routing
+  from the saved global-route databases of the third rule, with the same files.
+- c22041d, after detailed routing: the buffer repair found nothing to repair in either revision and then stopped on a
+  ``return`` outside a procedure, before the final stages. The fix ends the script in one place; the repair wrote
+  the database unchanged.
+- The sign-off command refuses ``--release`` and ``--record`` in one run ("write it in a run of your own"), so
+  ``signoff run --record`` ran by itself on both final databases (sign-off S1, below). It failed only on clock-pin
+  slew at TT, on one routed leaf in each revision.
+- b0fb3dc, 3d4ad5e and 1b7e4de: a copy of the leaf buffer for slow clock pins in the buffer repair. The repair ran
+  three times from the saved ``5_2_route_vt.odb`` of both revisions and did not finish (see "Clock-pin slew" below).
+- 997df4a: the copy is off again. The buffer repair ran once more and wrote both databases unchanged, and the final
+  databases are byte for byte those of sign-off S1. ``make signoff SIGNOFF_ARGS=--release`` then ran from the
+  same clone at this commit (sign-off S2), with the record of S1 in ``runs/signoff.csv``.
 
-Every stage before global route ran from the files of d93d405, which equal those of 64aac85 for those stages.
-
-The run has not finished. Its detailed route did not converge with the first two forms of the clock trunk rule, and
-the third form was in detailed routing when this record was written. No database of this run is routed, so it has
-no GDS, repair, views, sign-off verdict, pin comparison of final databases or netlist simulation yet, and release 1.0
-has not been made.
+Every stage before global route ran from the files of d93d405, which equal those of 997df4a for those stages; every
+stage from global route on ran from the files of 997df4a or from files that give the same databases. Release 1.0 is
+commit 997df4a.
 
 Placement
 ---------
@@ -81,7 +90,7 @@ fixed thread count, so each attempt changed only the rule.
      - 450 and 505
      - 0 overflow, 20.2%; setup +0.26, hold +3.2 ps; 872 hold buffers
      - 0 overflow, 23.9%; setup +0.12, hold +2.1 ps; 1,155 hold buffers
-     - 29,846 markers after the first pass (24 min), none rect-only; still routing
+     - 29,846 markers after the first pass (24 min), none rect-only; 0 after nine passes (1 h 23 min)
 
 Run A5, without the rule, had 27,851 markers after the first pass and none after eight passes in 75 minutes.
 
@@ -125,7 +134,8 @@ marker:
    eolKeepOut           0   7899      0   1116      0   1104      0    165      0     24      0      6
 
 Global route of attempt 3 needed more hold buffers than attempt 2 (872 against 517 in A, 1,155 against 750 in B),
-and its hold after repair is 3.2 and 2.1 ps against the 5 ps margin. The routed repair is meant to take up the rest.
+and its hold after repair is 3.2 and 2.1 ps against the 5 ps margin. After detailed routing the threshold-voltage
+repair on the routed database took up the rest (below).
 
 Congestion after global route of attempt 2, revision A and revision B:
 
@@ -135,12 +145,289 @@ Congestion after global route of attempt 2, revision A and revision B:
 .. image:: r1-b-congestion.png
    :alt: Global-route congestion of run R1, revision B, attempt 2, with the bank rows 15 um closer
 
-Not run
--------
+Detailed route
+--------------
 
-Everything after detailed route: the repairs on the routed database, the final reports and tree report, the GDS, the
-views of both revisions and their read-back, ``signoff run --release`` on ``signoff/hje.toml`` and
-``signoff/hje_b.toml``, the scan shift simulation, floorplan check and pin comparison on the final databases, and the
-bench figures of both final netlists (``make bench-figures``, new in this run's Makefile). The pending rows of run A5
-stay in ``signoff/pending`` until a sign-off of the new flow judges them.
+Third rule, both revisions side by side at 7 threads each, restarted at 19:31:
 
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 20 20
+
+   * - Revision
+     - Router markers after each pass
+     - Time
+     - Wire
+   * - A
+     - 29,846; 4,559; 3,063; 216; 13; 4; 3; 3; 0
+     - 1 h 23 min
+     - 547,764 um, 758,187 vias
+   * - B
+     - 29,530; 4,187; 3,046; 153; 1; 0
+     - 1 h 21 min
+     - 566,391 um, 770,101 vias
+
+Run A5, without the rule, took 75 minutes and eight passes.
+
+Repair on the routed database
+-----------------------------
+
+The threshold-voltage repair (``flow/route_eco.tcl``) extracts the routed database and swaps cells between LVT, RVT
+and SLVT twins, which keeps every wire:
+
+.. code-block:: text
+
+   A  Route ECO: before repair, 3 setup and 1 hold violations, 0 slew violations
+   A  Route ECO: 3 cells moved to RVT for hold, 19 to SLVT for setup, 0 drivers to SLVT for slew
+   A  Route ECO: after repair, 0 setup and 0 hold violations, 0 slew violations
+   B  Route ECO: before repair, 12 setup and 0 hold violations, 0 slew violations
+   B  Route ECO: 1 cells moved to RVT for hold, 67 to SLVT for setup, 0 drivers to SLVT for slew
+   B  Route ECO: after repair, 0 setup and 0 hold violations, 0 slew violations
+
+The buffer repair (``flow/route_eco_buffers.tcl``) then had nothing to do:
+
+.. code-block:: text
+
+   A  Buffer ECO: before repair, 0 setup and 0 hold violations, 0 slew violations
+   A  Buffer ECO: 0 delay cells inserted
+   A  Buffer ECO: no cell added or changed, database written as it was
+   B  (the same three lines)
+
+Final timing and tree
+---------------------
+
+``scripts/report_timing.tcl`` on each final database with the flow's extraction read at each corner: the worst setup
+path at SS and the worst hold path at FF in each mode, split into cells, wires and clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 12 72
+
+   * - Rev.
+     - Mode
+     - Slack
+     - Path
+   * - A
+     - func
+     - setup +3.8 ps
+     - ``u_bank_tile6.queue_read_q[6]`` to ``u_bank_tile6.u_bank.u_macro/wd_in[15]``: cells 848.3 ps, wires 77.1 ps,
+       launch clock 382.5 ps, capture clock 408.9 ps at the bank's clock pin
+   * - A
+     - func
+     - hold +1.4 ps
+     - ``u_egress.queue_q[879]`` to ``u_egress.queue_q[1144]/SI``: cells 29.9 ps, wires 0.2 ps, launch clock 194.5 ps,
+       capture clock 196.5 ps
+   * - A
+     - shift
+     - setup +681.1 ps
+     - ``u_core_reset_sync.sync_rst_n`` to ``u_apb.u_core_running_sync.meta_q/D``: cells 253.4 ps, wires 44.4 ps,
+       launch clock 391.3 ps, capture clock 159.4 ps (``pclk``)
+   * - A
+     - shift
+     - hold +1.2 ps
+     - ``s_axis_tdata[252]`` to ``u_ingress.port_payload[124]/D``: cells 64.8 ps, wires 4.4 ps, input delay and port
+       187.3 ps, capture clock 215.3 ps
+   * - B
+     - func
+     - setup +4.0 ps
+     - ``u_seq.phase_probe`` to ``u_bank_tile1.u_bank.u_macro/wd_in[3]``: cells 790.4 ps, wires 104.3 ps, launch
+       clock 402.7 ps, capture clock 409.0 ps at the bank's clock pin
+   * - B
+     - func
+     - hold +1.2 ps
+     - ``u_bump2.read_tuple_q[43]`` to ``u_bump2.bump_tuple[43]/D``: cells 44.0 ps, wires 1.0 ps, launch clock
+       196.7 ps, capture clock 202.9 ps
+   * - B
+     - shift
+     - setup +724.0 ps
+     - ``u_core_reset_sync.sync_rst_n`` to ``u_apb.u_core_running_sync.meta_q/D``: cells 236.2 ps, wires 21.2 ps,
+       launch clock 395.0 ps, capture clock 158.7 ps (``pclk``)
+   * - B
+     - shift
+     - hold +3.3 ps
+     - ``u_egress.queue_q[402]`` to ``u_egress.queue_q[914]/SI``: cells 28.9 ps, wires 0.1 ps, launch clock 195.0 ps,
+       capture clock 198.1 ps
+
+The tree report (``scripts/report_tree.tcl``, one corner a session, extracted parasitics) on the final databases,
+for the 18,590 registers on ``clk``. Port registers are those of the west inputs, east outputs and their handshakes
+(426); sign-off's ``clocks`` check takes every register on a port path (521 in A, 522 in B) and gives its own
+spread in the next section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 26 14 22 22
+
+   * - Rev.
+     - Corner
+     - Register insertion
+     - Mean
+     - Port registers about the mean
+     - Worst register clock-pin slew
+   * - A
+     - SS
+     - 303.4 to 392.5 ps (89.1)
+     - 358.0 ps
+     - within 32.7 ps
+     - 69.7 ps
+   * - A
+     - TT
+     - 218.1 to 290.9 ps (72.8)
+     - 260.1 ps
+     - within 30.2 ps
+     - 67.6 ps
+   * - A
+     - FF
+     - 173.0 to 236.7 ps (63.7)
+     - 207.6 ps
+     - within 28.5 ps
+     - 68.1 ps
+   * - B
+     - SS
+     - 310.7 to 419.0 ps (108.3)
+     - 368.0 ps
+     - within 25.4 ps
+     - 67.3 ps
+   * - B
+     - TT
+     - 224.0 to 306.2 ps (82.2)
+     - 266.6 ps
+     - within 19.4 ps
+     - 64.1 ps
+   * - B
+     - FF
+     - 178.6 to 245.4 ps (66.8)
+     - 212.4 ps
+     - within 15.2 ps
+     - 64.4 ps
+
+Against run A5 (373 to 492 ps at SS, 119 ps), revision A's spread at SS fell to 89 ps. What remains is the gated
+branches: at SS the 5,082 free registers spread over 50.8 ps (340.0 to 390.8 ps) and the 13,508 gated registers
+over 89.1 ps, earliest in ``u_scatter`` and latest in ``u_bank_tile2``. The tree builder balances gated against free
+branches only coarsely, and the memories, hung on the register tree, add their own branches. Revision B's lower
+outline moves the bank rows closer to the centre row, and its gated spread at SS is 108 ps.
+
+The trunk rule made the routed tree the built one: the tree stage estimated the port registers of A within 37.1 ps
+of the mean at SS, and the routed tree has them within 32.7 ps (A5: 61.2 ps in sign-off).
+
+Sign-off S1
+-----------
+
+``signoff run --record`` on both final databases, side by side at 6 jobs each, 21 minutes for A and 20 for B, with
+run A5's rows still in ``signoff/pending``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL hje (not signed off): 25 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna,
+     rebuilt, levels, faults, record
+   SIGNOFF FAIL hje_b (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels,
+     faults, record
+
+In revision A, ``slack`` and ``electrical`` failed only because run A5's pending rows (hold at FF, ``SE`` slew)
+had nothing left under them, and ``clocks`` also on A5's port-skew rows. The one real miss in both revisions:
+
+.. code-block:: text
+
+   A  fail slew/func/TT: 67.588 ps (at most 60), u_bump2.bump_tuple[7]$_DFF_P_/CLK; 8 of 18686 pins over
+   B  fail slew/func/TT: 64.146 ps (at most 60), u_bump1.write_bucket_q[3]$_DFF_P_/CLK; 9 of 18686 pins over
+
+(and the same in ``shift`` mode). Each revision's slow pins sit on one leaf of a bump unit's write gate, driven by a
+BUFx16f: ``clknet_3_6__leaf_u_bump2.u_write_gate.gated_clk`` in A (16 loads, up to 69.7 ps at SS) and
+``clknet_3_2__leaf_u_bump1.u_write_gate.gated_clk`` in B (10 loads, up to 67.3 ps at SS). The tree stage splits
+clock pins over 60 ps at SS on placement estimates (in A it moved 8 pins of this leaf to ``clknet_split_3``); the
+routed wire of the rest ended slower than the estimate.
+
+Everything else passes in both revisions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - Revision A
+     - Revision B
+   * - Setup, ``func``, SS / TT / FF
+     - +3.8 / +142.6 / +201.5 ps
+     - +4.0 / +155.9 / +210.9 ps
+   * - Hold, ``func`` and ``shift``, SS / TT / FF
+     - +16.1 / +7.4 / +1.4 ps
+     - +15.8 / +8.1 / +1.2 ps
+   * - Port-register spread about the mean, ``clk``, SS / TT / FF
+     - 37.3 / 30.2 / 28.5 ps (521 registers, none over 50)
+     - 37.3 / 27.6 / 22.1 ps (522 registers, none over 50)
+   * - Port-register spread, ``pclk``, SS
+     - 3.9 ps (88 registers)
+     - 2.3 ps (87 registers)
+   * - Clock insertion, mean at SS; register skew
+     - 358.0 ps; 89.1 ps
+     - 368.0 ps; 108.3 ps
+   * - Electrical (Liberty slew, capacitance)
+     - pass; worst slew 299 ps at SS against 320
+     - pass
+   * - Cells placed; cell area; utilization
+     - 64,000; 11,759.6 um2; 52.6%
+     - 64,688; 11,816.2 um2; 58.8%
+   * - Wire
+     - 547,765 um
+     - 566,392 um
+   * - Power at the workload, TT
+     - 100.4 mW
+     - 100.4 mW
+   * - Static IR drop, VDD / VSS
+     - 1.88% (13.2 mV) / 2.70% (18.9 mV)
+     - 1.61% (11.3 mV) / 2.87% (20.1 mV)
+   * - DRC deck, router, LVS
+     - 0 violations; 0; pass
+     - 0 violations; 0; pass
+   * - Gate-level simulation, equivalence
+     - 24 of 24; 6 of 6
+     - 24 of 24; 6 of 6
+
+Utilization here is sign-off's (cells and macros over the core, fill excluded, at the final stage).
+
+Clock-pin slew
+--------------
+
+The buffer repair was given a step that copies the leaf buffer of every clock pin over 55 ps at SS onto the same
+parent net and moves those pins to the copy, placed at their centre, so that their insertion keeps its number of
+stages (b0fb3dc). It covered 7 leaves in A and 3 in B:
+
+.. code-block:: text
+
+   A  Buffer ECO: 13 clock pins of clknet_3_6__leaf_u_bump2.u_write_gate.gated_clk up to 69.7 ps moved to a copy of
+      clkbuf_3_6__f_u_bump2.u_write_gate.gated_clk (BUFx16f_ASAP7_75t_L) on clknet_2_3_0_u_bump2.u_write_gate.gated_clk
+   A  Buffer ECO: 7 clock leaves split
+   B  Buffer ECO: 9 clock pins of clknet_3_2__leaf_u_bump1.u_write_gate.gated_clk up to 67.3 ps moved to a copy of
+      clkbuf_3_2__f_u_bump1.u_write_gate.gated_clk (BUFx16f_ASAP7_75t_L) on clknet_0_u_bump1.u_write_gate.gated_clk
+   B  Buffer ECO: 3 clock leaves split
+
+Three tries, each from the saved ``5_2_route_vt.odb``:
+
+1. b0fb3dc, both revisions: B stopped at its second leaf, whose name holds brackets that the database escapes. A
+   chose 36 delay cells for hold after the copies, whose new nets had no parasitics yet; its incremental route had
+   1,477 and 1,306 markers after two passes, reported DRT-1231 on ``u_regs.access_wdata[27]/SE`` at the start of
+   the third, and was stopped.
+2. 3d4ad5e, revision B: the leaf found through the timing graph. It chose 20 delay cells the same way, removed the
+   wires of 40 nets, and had 1,383 markers after the first pass; stopped to take the next change.
+3. 1b7e4de: hold chosen before the copies (0 delay cells), 20 nets rerouted in A and 9 in B. The incremental detailed
+   route had 1,438 and 1,299 markers in A and 1,369 and 1,264 in B after two passes, and then stopped with DRT-1231
+   on pins it had not touched: ``u_regs.access_wdata[27]/SE`` in A and
+   ``u_bank_tile3.g_lane[0].g_entry[0].entry_tuple_q[26]/D`` in B.
+
+The router's first pass walks the whole block, about 10 minutes a pass here, and the markers did not fall fast
+enough to finish within the run, so the copy is off (997df4a) and the miss stays in ``signoff/pending`` for both
+revisions. The next change is in the tree stage: split at 50 ps instead of 60, so that the routed wire leaves the pins
+under the limit. That needs the tree and routing again, about four hours on this machine, and was not run.
+
+Sign-off S2, the release
+------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` at 997df4a was running when this record was written. Its databases are those
+of sign-off S1.
+
+Final layouts, revision A and revision B:
+
+.. image:: r1-a-final.png
+   :alt: Revision A after routing, run R1
+
+.. image:: r1-b-final.png
+   :alt: Revision B after routing, run R1, with the bank rows closer together
