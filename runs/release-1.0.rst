@@ -1,5 +1,5 @@
 Release run R1: both revisions from a clean checkout
-===================================================
+====================================================
 
 Run R1 is the release run of both revisions. It started on 2026-12-21 at 13:33 from a clean clone of commit d93d405
 with ``build/`` empty, as ``make signoff``. The flow used 8 threads for each placement and 7 for each revision's tree,
@@ -417,6 +417,75 @@ The router's first pass walks the whole block, about 10 minutes a pass here, and
 enough to finish within the run, so the copy is off (997df4a) and the miss stays in ``signoff/pending`` for both
 revisions. The next change is in the tree stage: split at 50 ps instead of 60, so that the routed wire leaves the pins
 under the limit. That needs the tree and routing again, about four hours on this machine, and was not run.
+
+Hand-off views
+--------------
+
+``make views-both`` in the release run wrote the views of both revisions from their final databases, each mode and
+corner in a session of its own. Their ``MANIFEST`` files:
+
+.. code-block:: text
+
+   # hje_top hand-off views in build/views
+   # Written by checkout 997df4a
+   # file                          bytes  sha256
+   hje_top.gds                 136182264  932582b0ab17460fad8f00f11cc9b7b3813228e7b9387c84050e01151913ed97
+   hje_top.odb                 230456775  c61be356914f2153d9c294f13ac964c643e94f9e33d642be7d55b33a06c1e413
+   hje_top.def                 126270202  40b439061f04c2ba42da65a46e9d19b7a5a6d5fa43bc50accec38612201b2bb4
+   hje_top.lef                    102138  66d661b5809e0241edd81f9bd3b706e862f7bf51aba514f2a2f3ccbbba62a713
+   hje_top.v                     9849044  6ff391927730b8f65243a656064ea0405343b90560149bb14af7db6f3f3c095d
+   hje_top_slow.lib               480061  aa9ac18a96d3b29f1d4430414ba24e7ba6512a9dc52cebfe013b1301f64e4cce
+   hje_top_fast.lib               479158  69994782b186d5139abbfc9e58d5074cf7597ba6433b851191fb17efe75c33cc
+   hje_top_slow.spef           134805741  1b1cb25890c8e45e1d21e36d548822563a9040ca71b201d6ada382c18a81dc28
+   hje_top_fast.spef           134805741  1b1cb25890c8e45e1d21e36d548822563a9040ca71b201d6ada382c18a81dc28
+   hje_top_func_slow.sdc            5135  f919518b3195494fc130afa0cdec28eebe482ff0fa827f879d6a19d13c0347e3
+   hje_top_func_fast.sdc            5116  3d43b7d3b7f05145471198a26ea35b555f863e47e77ea47d5c0f79d601ca8211
+   hje_top_shift_slow.sdc           5140  6a278148389e043f7b0f822509d860866c25315a4992ea7b3dcad71eabfb2b48
+   hje_top_shift_fast.sdc           5139  4717f174296f3254ba6a60db7be643a05d2c110a8c3b6007972dce6bf28fcff7
+
+.. code-block:: text
+
+   # hje_top hand-off views in build/views_b
+   # Written by checkout 997df4a
+   # file                          bytes  sha256
+   hje_top.gds                 127413588  835885710f3244f5eee1fb74d6d4bc99f254a8b015f06dfc07492b5d045ff29f
+   hje_top.odb                 201617748  16ba39150b2599b089607adda39827833614af33a2be19011dc3a3207469b86a
+   hje_top.def                 115169325  5fb53d2c9c1b3b2b29ef24fc60120051ddb5786ad6774ea63a7551f20eb48ec4
+   hje_top.lef                    102138  93cc730b76ea8ac60e4d70b429cf4fecdc44000e59c0308bb590c653ed167873
+   hje_top.v                     9913491  33c46d592e2d5240430e68fb08630ce0159e9d95fa28c5256ac5865e7e340f4a
+   hje_top_slow.lib               480505  e516a3c0de67a17540e38fe09ae1460ddf67533ff4ccc26cdf21c0e26982d3fa
+   hje_top_fast.lib               479394  d290f6c609f44cc1d8a2afc9efa6356035296698c3ed354cdabdde9597ff8631
+   hje_top_slow.spef           134265095  abafe253e97d60ca56841d7920f3e4bcc830b3530d091ded9bb593e9b998c4ab
+   hje_top_fast.spef           134265095  abafe253e97d60ca56841d7920f3e4bcc830b3530d091ded9bb593e9b998c4ab
+   hje_top_func_slow.sdc            5109  a200bbabc4a7f495824e0846fb30eb3f0f68bd7e693be0064d3a2b1b13e3afd8
+   hje_top_func_fast.sdc            5102  59176bde5da58a07caed64940f37fb4c377f97af7b2f00a4571fbe22a3d3e54c
+   hje_top_shift_slow.sdc           5144  79de21c25a4c9b91058cd9b266dedf30122f8e68942b34698722693ee4f50b31
+   hje_top_shift_fast.sdc           5145  393d6c117499a514f2f3ed16c3ece5fbbdf89ef479f80251d4728d6e8d711608
+
+The GDS and SPEF files carry the time they were written, so their SHA-256 changes from one run to the next. In
+revision A the database, DEF, LEF, netlist, Liberty and SDC files have the SHA-256 of those written from the same
+database before S1; revision B's earlier files were not kept.
+``make views-check`` read every view back in a plain OpenROAD session of its own (KLayout for the GDS):
+
+.. code-block:: text
+
+   read_views: hje_top.gds read by klayout: top cell hje_top 248.400 x 155.250 um, 204 cells, 42 layers (3 s)
+   read_views: hje_top.odb read by openroad read_db: block hje_top, die 248.400 x 155.250 um, 597494 instances, 64132 nets, 631 pins (3 s)
+   read_views: hje_top.def read by openroad read_def: block hje_top, die 248.400 x 155.250 um, 597494 instances, 64132 nets, 631 pins (5 s)
+   read_views: hje_top.lef read by openroad read_lef: macro hje_top 248.400 x 155.250 um, 631 pins (0 s)
+   read_views: hje_top.v read by openroad read_verilog and link_design at the slow corner: 64013 instances, 629 ports (7 s)
+   read_views: hje_top_slow.lib read by openroad read_liberty: library hje_top_slow, cell hje_top with 641 pins (0 s)
+   read_views: hje_top_fast.lib read by openroad read_liberty: library hje_top_fast, cell hje_top with 641 pins (0 s)
+   read_views: hje_top_slow.spef read by openroad read_spef on the netlist at the slow corner, 64130 nets, 1181 drivers unannotated (21 s)
+   read_views: hje_top_fast.spef read by openroad read_spef on the netlist at the fast corner, 64130 nets, 1181 drivers unannotated (22 s)
+   read_views: hje_top_func_slow.sdc read by openroad read_sdc on the netlist at the slow corner: clocks clk 1000 ps, pclk 10000 ps (6 s)
+   read_views: hje_top_func_fast.sdc read by openroad read_sdc on the netlist at the fast corner: clocks clk 1000 ps, pclk 10000 ps (7 s)
+   read_views: hje_top_shift_slow.sdc read by openroad read_sdc on the netlist at the slow corner: clocks clk 10000 ps, pclk 10000 ps (6 s)
+   read_views: hje_top_shift_fast.sdc read by openroad read_sdc on the netlist at the fast corner: clocks clk 10000 ps, pclk 10000 ps (7 s)
+   read_views: all 13 views read
+
+Revision B's read-back reads the same 13 files (248.400 x 139.590 um, 64,701 netlist instances, 64,834 nets). The
+SPEF leaves 1,181 drivers (A) and 1,165 (B) unannotated; which nets they drive was not examined in this run.
 
 Sign-off S2, the release
 ------------------------
