@@ -490,8 +490,59 @@ SPEF leaves 1,181 drivers (A) and 1,165 (B) unannotated; which nets they drive w
 Sign-off S2, the release
 ------------------------
 
-``make signoff SIGNOFF_ARGS=--release`` at 997df4a was running when this record was written. Its databases are those
-of sign-off S1.
+``make signoff SIGNOFF_ARGS=--release`` ran at 997df4a from 23:10 to 23:48 (38 minutes). It ran the buffer repair
+again (unchanged databases, see above), the final stages, the timing and tree reports and the views of both
+revisions, read the views back, ran the sign-off command on both revisions side by side at 7 jobs each (16 and 17
+minutes), and then the project's checks. Its verdicts:
+
+.. code-block:: text
+
+   SIGNOFF FAIL hje (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL hje_b (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``clocks`` fails on the clock-pin slew at TT of sign-off S1 (67.588 and 64.146 ps), which stands in
+``signoff/pending``; a release allows nothing open, so the pending rows count as failures. Every other check passes
+in both revisions, with the figures of S1. ``record`` passes 19 of 19 items against ``runs/signoff.csv``, which S1
+wrote from the same databases. The DRC check notes that its deck ran on 80 of revision A's 400 windows (70 of B's
+350), drawn by seed, and that 68,560 markers in A (62,106 in B) lie in 18 (17) rules that stock blocks break too and
+that it does not judge; the judged rules have no violation.
+
+The project's checks on both final databases all pass: the scan shift through all 50 chains (74 s each), the
+floorplan, scan and Vt check (A 52.6% routed, SLVT 9.1%; B 58.8%, 9.2%; 629 pins on their edges and layers in both),
+the four-state reset check, and the pin comparison of the two final databases:
+
+.. code-block:: text
+
+   Revision A: build/full/.../6_final.odb, die 248.400 x 155.250 um, 629 signal pins
+   Revision B: build/full_b/.../6_final.odb, die 248.400 x 139.590 um, 629 signal pins
+   edge     pins  differ  order
+   west      291       0  same
+   east      147       0  same
+   south     105       0  same
+   north      86       0  same
+   compare_pins: pass, west, east and south pins in place, north pins on B's north edge
+
+On a copy of revision A's final database with one west pin a track higher and one APB pin at another x
+(``make compare-pins-bad-input PINS_A=.../6_final.odb``, run after S2), the comparison fails as it should:
+
+.. code-block:: text
+
+   bad input pins_moved.py: a west pin one track higher and an APB pin at another x
+   FAIL  west s_axis_tdata[5]: position and layer differ, A M4 (0.000 2.496)-(0.084 2.520), B M4 (0.000 2.544)-(0.084 2.568)
+
+The bench figures of the RTL and both final netlists, from the sign-off's bench and gate-level simulation logs (four
+starts for each netlist):
+
+.. code-block:: text
+
+   figure                       RTL                    A                      B
+   hist_tuples_per_cycle        4.000                  4.000                  4.000
+   scatter_tuples_per_cycle     3.842                  3.842                  3.842
+   probe_keys_per_cycle         1.000                  1.000                  1.000
+   probe_latency_cycles         10                     10                     10
+   workload_partition_latency   10 10                  10 10                  10 10
+   latency_partition_latency    10 10                  10 10                  10 10
+   bench_figures: PASS, every netlist gives the figures of RTL
 
 Final layouts, revision A and revision B:
 

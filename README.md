@@ -8,10 +8,10 @@ from one frozen netlist: revision A on the base outline, and revision B, 10% low
 
 ![Revision A after routing, release run R1: count memories (west), directory (centre) and the bank field (east), units in colour](runs/r1-a-final.png)
 
-Release 1.0 is commit `997df4a`. Its figures come from the release run R1 (a clean clone taken to that commit
-before the stages that changed, see `runs/release-1.0.rst`), in which both revisions were built from one netlist,
-routed and signed off. Both revisions fail sign-off on one item only: the clock-pin slew at TT on one clock leaf each,
-listed in `signoff/pending`. Everything else passes in both. The runs and their commits are listed in
+Release 1.0 is commit `997df4a`, released with one miss listed. Its figures come from the release run R1 (a clean
+clone taken to that commit before the stages that changed, see `runs/release-1.0.rst`), in which both revisions were
+built from one netlist, routed and judged by `signoff run --release`. Both end SIGNOFF FAIL on one item only, the
+clock-pin slew at TT on one clock leaf each, listed in `signoff/pending`; the other 28 checks pass in both. The runs and their commits are listed in
 `runs/index.rst`. Figures through the macros rest on their typical-only Liberty, derated by 10%, so they are
 estimates.
 
@@ -43,7 +43,7 @@ Sign-off figures are those of the release run's sign-off on the final databases 
 | Static IR drop | 3% per rail | VDD 1.88%, VSS 2.70% | VDD 1.61%, VSS 2.87% |
 | Gate-level simulation, equivalence | pass | 24 of 24, 6 of 6 | 24 of 24, 6 of 6 |
 | LVS, DRC, routing check | pass | pass, 0 DRC violations | pass, 0 DRC violations |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL on clock-pin slew only (sign-off S1; the release sign-off S2 is running) | the same |
+| Sign-off verdict, release run | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, `clocks` fails on the pending clock-pin slew | SIGNOFF FAIL: 28 checks pass, `clocks` fails on the pending clock-pin slew |
 
 ## What is closed and what is open
 
