@@ -18,7 +18,8 @@ that read the changed files, and make restarted those stages from the saved data
   ``signoff run --record`` ran by itself on both final databases (sign-off S1, below). It failed only on clock-pin
   slew at TT, on one routed leaf in each revision.
 - b0fb3dc, 3d4ad5e and 1b7e4de: a copy of the leaf buffer for slow clock pins in the buffer repair. The repair ran
-  three times from the saved ``5_2_route_vt.odb`` of both revisions and did not finish (see "Clock-pin slew" below).
+  from the saved ``5_2_route_vt.odb`` three times (both revisions, then B alone, then both) and did not finish (see
+  "Clock-pin slew" below).
 - 997df4a: the copy is off again. The buffer repair ran once more and wrote both databases unchanged, and the final
   databases are byte for byte those of sign-off S1. ``make signoff SIGNOFF_ARGS=--release`` then ran from the
   same clone at this commit (sign-off S2), with the record of S1 in ``runs/signoff.csv``.
