@@ -138,13 +138,15 @@ Global route of attempt 3 needed more hold buffers than attempt 2 (872 against 5
 and its hold after repair is 3.2 and 2.1 ps against the 5 ps margin. After detailed routing the threshold-voltage
 repair on the routed database took up the rest (below).
 
-Congestion after global route of attempt 2, revision A and revision B:
+Congestion after global route of attempt 3, the rule of the release, revision A and revision B. The picture script
+routes each saved global-route database again with the layer settings it keeps, so the map is that of the same
+route:
 
 .. image:: r1-a-congestion.png
-   :alt: Global-route congestion of run R1, revision A, attempt 2
+   :alt: Global-route congestion of run R1, revision A, attempt 3
 
 .. image:: r1-b-congestion.png
-   :alt: Global-route congestion of run R1, revision B, attempt 2, with the bank rows 15 um closer
+   :alt: Global-route congestion of run R1, revision B, attempt 3, with the bank rows 15 um closer
 
 Detailed route
 --------------
