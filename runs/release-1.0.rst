@@ -139,8 +139,8 @@ and its hold after repair is 3.2 and 2.1 ps against the 5 ps margin. After detai
 repair on the routed database took up the rest (below).
 
 Congestion after global route of attempt 3, the rule of the release, revision A and revision B. The picture script
-routes each saved global-route database again with the layer settings it keeps, so the map is that of the same
-route:
+routes each saved global-route database again with the layer settings it keeps (at 3 threads, against the flow's 7),
+so the map is of a route with the same settings rather than the flow's own:
 
 .. image:: r1-a-congestion.png
    :alt: Global-route congestion of run R1, revision A, attempt 3
