@@ -85,8 +85,10 @@ Open:
 - Sign-off counts each memory's Liberty power and adds the 3.0 and 2.0 mW of the limits on top, so the workload
   power is 100.4 mW against the 50 to 55 mW planned, and the IR drop is checked at that power. The requirement reads
   as 3.0 and 2.0 mW for each memory, so the locked `power.macro_mw` may overstate it.
-- A whole `make signoff` of both revisions from an empty `build/` takes about six hours on this machine (detailed
-  route about 80 minutes per revision side by side).
+- The release run took commits while it ran and was restarted once after a machine stop, each time before the stages
+  that the change reads (listed in the release record); one uninterrupted `make signoff` from an empty `build/` at
+  997df4a has not been run. It takes about six hours on this machine (detailed route about 80 minutes per revision
+  side by side).
 
 ## Using the repository
 
