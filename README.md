@@ -79,7 +79,7 @@ Open:
 - Clock-pin slew at TT: one leaf of a bump unit's write gate in each revision (A: 67.6 ps on 8 pins, B: 64.1 ps on 9
   pins, against 60). The tree splits slow clock pins at 60 ps on placement estimates, and the routed wire of these
   leaves ended slower. A copy of the leaf buffer on the routed database was tried and its incremental route stopped
-  with DRT-1231 (see the release record). The next change is the tree's split at 50 ps, which needs the tree and
+  with DRT-1231, and an SLVT driver gains only about 1 ps, since the slew is the wire's (see the release record). The next change is the tree's split at 50 ps, which needs the tree and
   routing again. Listed in `signoff/pending`, so neither revision is signed off.
 - Hold at FF is met by 1.4 ps (A) and 1.2 ps (B), and setup at SS by 3.8 and 4.0 ps: met, with little margin.
 - Sign-off counts each memory's Liberty power and adds the 3.0 and 2.0 mW of the limits on top, so the workload
