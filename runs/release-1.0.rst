@@ -421,7 +421,8 @@ enough to finish within the run, so the copy is off (997df4a) and the miss stays
 revisions.
 
 A change that keeps every wire was tried by timing analysis alone, after S2: the leaf's driver swapped to its SLVT
-twin (``replace_cell`` in a session on the final database with the flow's extraction at TT). The worst pin went
+twin (``scripts/probe_leaf_vt.tcl``, ``replace_cell`` in a session on the final database with the flow's extraction
+at TT, nothing written back). The worst pin went
 from 67.6 to 66.5 ps in A (8 pins still over 60) and from 64.1 to 63.4 ps in B (8 over). The slew is the leaf
 wire's, not the driver's, so the swap was not applied. The next change is in the tree stage: split at 50 ps instead of 60, so that the routed wire leaves the pins
 under the limit. That needs the tree and routing again, about four hours on this machine, and was not run.
