@@ -72,7 +72,8 @@ Closed:
   RTL against both final netlists (same rates, probe latency 10). Each is seen to fail on a bad input in
   `tests/checks/` (`make check-bad-inputs`, `make scan-sim-bad-input`, `make compare-pins-bad-input`,
   `make views-bad-input`, `make bench-figures-bad-input`).
-- CI (`.ci/run`, which calls `make ci`) passed on a clean clone of commit d93d405 with an empty HOME in 16 minutes.
+- CI (`.ci/run`, which calls `make ci`) passed all six steps on a clean clone of commit cb9fcb6 with an empty HOME
+  in 10 minutes (603 s), after the release run.
 
 Open:
 
