@@ -38,6 +38,57 @@ if {![llength $leaves]} {
 }
 puts "Clock tree: [llength $leaves] buffers drive registers"
 
+# Bring leaf buffers to their sinks, on every clock
+# The tree builder puts the last buffer of a small gated tree at its H-tree tap, up to 35 um from the registers it
+# drives, and global route keeps only the trunk and branch nets on M4 to M7: a leaf net runs on any layer from M2,
+# where the wire is 2 to 3 times as resistive as the estimate's. In run R1 two such leaves (35.4 and 27.8 um from
+# their sinks' centre) had 67.6 and 64.1 ps at the routed clock pins at TT against 60, while the estimate gave 54.1
+# and 30.2 ps at SS. A clock buffer whose sinks all hang on its output and whose output lies further than the reach
+# from their centre moves there; its input net, a trunk or branch with the clock rule on M4 to M7, takes the length.
+set reach [expr {$::env(HJE_CLOCK_LEAF_REACH_UM) * $dbu}]
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set registers 0
+  set sum_x 0
+  set sum_y 0
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    incr sinks
+    if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      incr registers
+    }
+  }
+  if {$driver eq "" || !$registers || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set centre_x [expr {$sum_x / $sinks}]
+  set centre_y [expr {$sum_y / $sinks}]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set distance [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+  if {$distance <= $reach} {
+    continue
+  }
+  set inst [$driver getInst]
+  set box [$inst getBBox]
+  $inst setLocation [expr {round($centre_x - [$box getDX] / 2.0)}] [expr {round($centre_y - [$box getDY] / 2.0)}]
+  $inst setPlacementStatus PLACED
+  puts [format "Clock tree: %s moved %.1f um to the centre of its %d sinks on %s" [$inst getName] \
+    [expr {$distance / double($dbu)}] $sinks [$net getName]]
+  incr moved
+}
+puts "Clock tree: $moved leaf buffers moved to their sinks (reach [expr {$reach / double($dbu)}] um)"
+
 # Hang each SRAM on the register tree
 # A buffer of its own at the clock pins, driven from the net above the nearest register leaf, gives the macro the
 # registers' latency without loading their leaf with its 25 fF clock pin or a long wire.
