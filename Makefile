@@ -236,11 +236,12 @@ layout_timing = $(layout) run RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl RUN
   HJE_REPORT_SDC="$(CURDIR)/flow/propagated.sdc $(CURDIR)/constraints/$(2).sdc $(CURDIR)/constraints/interface.sdc"
 
 # Clock leaves of one database at one corner, as a table (scripts/probe_leaf_geometry.tcl):
-# make probe-leaf-geometry PROBE_DB=... PROBE_CORNER=slow|typical|fast [PROBE_SPEF=...] PROBE_OUT=... [LAYOUT_HOME=...]
+# make probe-leaf-geometry PROBE_DB=... PROBE_CORNER=slow|typical|fast [PROBE_SPEF=...] [PROBE_CLOCK_LAYER=M3] PROBE_OUT=...
+# [LAYOUT_HOME=...]
 .PHONY: probe-leaf-geometry
 probe-leaf-geometry:
 	$(layout) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/scripts/probe_leaf_geometry.tcl RUN_LOG_NAME_STEM=probe_leaf_$(PROBE_CORNER) \
-	  HJE_TREE_DB=$(PROBE_DB) HJE_TREE_CORNER=$(PROBE_CORNER) HJE_TREE_SPEF=$(PROBE_SPEF) HJE_PROBE_OUT=$(PROBE_OUT) \
+	  HJE_TREE_DB=$(PROBE_DB) HJE_TREE_CORNER=$(PROBE_CORNER) HJE_TREE_SPEF=$(PROBE_SPEF) HJE_PROBE_OUT=$(PROBE_OUT) HJE_PROBE_CLOCK_LAYER=$(PROBE_CLOCK_LAYER) \
 	  HJE_TREE_SDC="$(CURDIR)/flow/propagated.sdc $(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/interface.sdc"
 
 # Clock tree of one database at one corner: $(call tree_report,STEM,CORNER,DATABASE[,SPEF])

@@ -1,7 +1,7 @@
 # Clock leaves of one database at one corner: worst clock-pin slew, sinks, driver, and the driver's distance from
 # its sinks' centre, one line a net that drives register clock pins
 # Run through the flow's 'run' target with HJE_TREE_DB, HJE_TREE_CORNER (slow, typical or fast), HJE_TREE_SDC,
-# HJE_TREE_SPEF (empty: placement estimates) and HJE_PROBE_OUT (the table to write), as for scripts/report_tree.tcl.
+# HJE_TREE_SPEF (empty: placement estimates, with clock wires on HJE_PROBE_CLOCK_LAYER if set) and HJE_PROBE_OUT (the table to write), as for scripts/report_tree.tcl.
 # Columns: net, worst slew (ps), sinks, driver cell, driver to sinks' centre (um), driver to farthest sink (um), width
 # and height of the sinks' box (um). Run R2's record compares run R1's tree database at SS on estimates with its final
 # database at TT on extracted parasitics by this table. Nothing is written back.
@@ -23,6 +23,10 @@ if {[env_var_exists_and_non_empty HJE_TREE_SPEF]} {
   read_spef -corner $corner $::env(HJE_TREE_SPEF)
 } else {
   source $::env(LAYER_PARASITICS_FILE)
+  # HJE_PROBE_CLOCK_LAYER estimates clock wires on that layer instead of the platform's clock setting
+  if {[env_var_exists_and_non_empty HJE_PROBE_CLOCK_LAYER]} {
+    set_wire_rc -clock -layer $::env(HJE_PROBE_CLOCK_LAYER)
+  }
   estimate_parasitics -placement
 }
 foreach file $::env(HJE_TREE_SDC) {
