@@ -91,7 +91,7 @@ Clocks and resets
 Drive ``clk`` at 1.0 GHz and ``pclk`` at 100 MHz from unrelated sources. The block times ``clk`` from its own pin, so
 the chip's clock tree must bring ``clk`` to the south pin at x about 77 um with the latency you plan for the
 neighbouring blocks. Both revisions have their own tree, so their insertion delays differ a little (see "Measured
-at release 1.0"). The views' constraints of each revision give its measured reference registers. The port budgets count from
+in run R2"). The views' constraints of each revision give its measured reference registers. The port budgets count from
 the mean clock arrival at the block's registers, not from the pin.
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Either may be asserted and released at any
@@ -161,12 +161,12 @@ the memories, and every figure that includes it, is therefore an estimate. The r
 ports than its LEF, so the project writes its own (``rtl/models/fakeregfile_128x64.sv``). Their layouts are abstracts,
 so the GDS holds no memory contents.
 
-Measured at release 1.0
------------------------
+Measured in run R2
+------------------
 
-Figures of the release run R1 (commit 997df4a) on the final databases. Insertion is the clock arrival at the
+Figures of run R2 (commit 77fa321) on the final databases. Insertion is the clock arrival at the
 registers' clock pins from the ``clk`` pin, from ``scripts/report_tree.tcl`` with the flow's extraction, one corner a
-session; the port-register spread is sign-off's, over every register on a port path.
+session; the port-register spread and the ``pclk`` means are sign-off's, over every register on a port path.
 
 .. list-table::
    :header-rows: 1
@@ -176,27 +176,30 @@ session; the port-register spread is sign-off's, over every register on a port p
      - Revision A
      - Revision B
    * - ``clk`` insertion at SS: range, mean
-     - 303.4 to 392.5 ps, 358.0 ps
-     - 310.7 to 419.0 ps, 368.0 ps
+     - 315.5 to 389.4 ps, 357.4 ps
+     - 311.0 to 419.8 ps, 366.0 ps
    * - ``clk`` insertion at TT: range, mean
-     - 218.1 to 290.9 ps, 260.1 ps
-     - 224.0 to 306.2 ps, 266.6 ps
+     - 228.5 to 288.9 ps, 259.7 ps
+     - 223.9 to 306.0 ps, 265.2 ps
    * - ``clk`` insertion at FF: range, mean
-     - 173.0 to 236.7 ps, 207.6 ps
-     - 178.6 to 245.4 ps, 212.4 ps
+     - 182.5 to 234.7 ps, 207.3 ps
+     - 178.3 to 244.3 ps, 211.1 ps
    * - ``clk`` port registers about the mean, SS / TT / FF
-     - 37.3 / 30.2 / 28.5 ps (521 registers)
-     - 37.3 / 27.6 / 22.1 ps (522 registers)
-   * - ``pclk`` insertion, mean at SS / TT / FF
-     - 145.5 / 104.6 / 83.7 ps
-     - 147.5 / 104.6 / 82.9 ps
+     - 36.6 / 29.1 / 27.3 ps (521 registers)
+     - 26.1 / 19.5 / 18.9 ps (522 registers)
+   * - ``pclk`` insertion, mean of the port registers at SS / TT / FF
+     - 148.8 / 107.0 / 86.0 ps
+     - 148.2 / 105.1 / 83.3 ps
    * - Reference registers (``-reference_pin`` of the views' constraints)
-     - ``clk``: ``u_bank_tile2.g_lane[3].g_entry[1].entry_tuple_q[29]`` (func, SS), ``u_bank_tile6.arrival_tuple_q[27]``
-       (func, FF), ``u_probe.fetch_key_q[28]`` (shift, SS), ``u_regs.access_addr[10]`` (shift, FF); ``pclk``:
+     - ``clk``: ``u_egress.queue_q[1019]`` (func, SS), ``u_prefix.dir_wdata[39]`` (func, FF),
+       ``u_bank_tile5.queue_count_q[1]`` (shift, SS), ``u_regs.access_wdata[4]`` (shift, FF); ``pclk``:
        ``u_apb.apb_wdata[12]`` in all four
-     - ``clk``: ``u_egress.queue_q[1534]`` (func, SS), ``u_egress.queue_q[99]`` (func, FF),
-       ``u_probe.compare_valid_q`` (shift, SS), ``u_bank_tile3.queue_write_q[3]`` (shift, FF); ``pclk``:
-       ``u_apb.prdata[16]`` at SS, ``u_apb.apb_write`` at FF
+     - ``clk``: ``u_probe.launch_payload_q[26]`` (func, SS), ``u_probe.compare_key_q[25]`` (func, FF),
+       ``u_egress.queue_q[1369]`` (shift, SS), ``u_seq.match_ones_q[2]`` (shift, FF); ``pclk``: ``u_apb.apb_req``
+       at SS, ``u_apb.apb_wdata[5]`` at FF
+   * - Worst register clock-pin slew at TT (limit 60 ps)
+     - 54.7 ps
+     - 47.2 ps
    * - Power at the workload, TT (memories at their Liberty power plus the limits' 3.0 and 2.0 mW)
      - 100.4 mW
      - 100.4 mW
@@ -208,9 +211,9 @@ Known limits
 ------------
 
 - Figures through the memories rest on their typical-only Liberty, derated by 10%, and are estimates.
-- Neither revision is signed off: in release 1.0, 8 clock pins of revision A (67.6 ps) and 9 of revision B
-  (64.1 ps) are over the 60 ps clock-pin slew limit at TT, each group on one leaf of a bump unit's write gate. All
-  other sign-off checks pass in both revisions.
-- Hold at FF is met by 1.4 ps (A) and 1.2 ps (B). Inside a chip the block's hold can read a few ps worse than alone,
-  so the chip's timing should check hold at the block's input ports flat.
+- Both revisions end SIGNOFF PASS in run R2 (commit 77fa321), where release 1.0 had 8 (A) and 9 (B) clock pins over the 60 ps
+  clock-pin slew limit at TT.
+- Hold at FF is met by 1.9 ps (A) and 0.6 ps (B); B's worst hold path starts at the input port ``s_axis_tdata[243]``.
+  Inside a chip the block's hold can read a few ps worse than alone, so the chip's timing should check hold at the
+  block's input ports flat.
 - The IR-drop analysis assumes the bump grid above. A different bump grid needs a new analysis.

@@ -477,12 +477,16 @@ resistance and capacitance. The project's scripts around it do the following:
 - The port registers are balanced against the mean arrival of all registers, from which the port budgets count. The
   port registers of one leaf that lie more than 15 ps from the mean are moved to a new leaf buffer, driven from the
   nearby branch (within 40 um) whose arrival brings them nearest the mean.
+- On every clock, a buffer that drives register clock pins and lies more than 15 um from the centre of its sinks is
+  moved there. The tree builder leaves the last buffer of a small gated tree at its H-tree tap, and global route
+  keeps only trunk and branch nets on M4 to M7, so such a leaf otherwise runs tens of microns on M2 and M3 and its
+  routed slew exceeds the estimate by up to twice.
 - On every clock, the register pins of a net whose slew exceeds 60 ps are moved to a buffer of their own at their
   centre.
 - Every clock net whose sinks are all clock buffers or clock gates (the trunk and the branches) is routed with twice
   the minimum spacing, at the default width, on M4 to M7, the layers that global route keeps for these nets. The
   tree's wire estimate assumes M5 at that width. Leaf nets, which drive registers or memories, keep the default
-  rule, because they are short and the registers' pin access needs the tracks. Double width was tried and dropped,
+  rule and any layer from M2, because they are short and the registers' pin access needs the tracks. Double width was tried and dropped,
   because its junctions with vias and pin segments break the kit's rect-only rule.
 
 The ``pclk`` tree is small. The APB reset synchronizer is placed at the centre of the APB registers, under the north
@@ -721,10 +725,11 @@ The floorplan scripts find all objects by query and take the outline as a parame
 same scripts. A project script compares the pins of the two databases, and the bench measures the probe latency on both
 final netlists.
 
-As built in release 1.0 (run R1), revision B's die is 248.400 x 139.590 um (34,674 um2) with a core of 244.080 x
-135.270 um, at 50.2% synthesized, 54.9% placed and 58.8% routed. Its tree is built by the same scripts as revision
-A's: insertion at SS 310.7 to 419.0 ps (mean 368.0 ps) against revision A's 303.4 to 392.5 ps (mean 358.0 ps), with
-the port registers within 37.3 ps of the mean at SS in both. The trunk rule covered 505 clock nets in B and 450 in A.
+As built in run R2 (commit 77fa321), revision B's die is 248.400 x 139.590 um (34,674 um2) with a core of 244.080 x
+135.270 um, at 50.2% synthesized, 54.9% placed and 58.7% routed. Its tree is built by the same scripts as revision
+A's: insertion at SS 311.0 to 419.8 ps (mean 366.0 ps) against revision A's 315.5 to 389.4 ps (mean 357.4 ps), with
+the port registers within 26.1 ps (B) and 36.6 ps (A) of the mean at SS in sign-off. The trunk rule covered 504
+clock nets in B and 448 in A.
 All 629 pins of the two final databases compare as required.
 
 Power

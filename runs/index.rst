@@ -41,9 +41,9 @@ typical-only Liberty and are estimates.
 Clock tree, routing and GDS of revision A. For A2R, setup and hold are the flow's final report with its own
 extraction, and DRC is the router's count after its last iteration. For A3 and A6, which stopped in or before detailed
 route, they are the repair's own figures with global-route parasitics, and DRC is the router's marker count. For A4, A5
-and R1 they come from ``scripts/report_timing.tcl`` with the flow's extraction read at each corner, after the repair
-on the routed database. For R1 the last column counts the hold buffers of the repair at global route; the routed
-repair added none. Overflow is that of global route. The
+and from R1 on they come from ``scripts/report_timing.tcl`` with the flow's extraction read at each corner, after the
+repair on the routed database. From R1 on the last column counts the hold buffers of the repair at global route; the
+routed repair added none. Sign-off's figures for R1 and R2 are in their records. Overflow is that of global route. The
 last column counts hold buffers. Sign-off's figures for A4 and A5 are in their records.
 
 .. list-table::
@@ -113,6 +113,15 @@ last column counts hold buffers. Sign-off's figures for A4 and A5 are in their r
      - 0
      - 0
      - 872
+   * - R2 A
+     - 77fa321
+     - GDS, sign-off (SIGNOFF PASS)
+     - +22.9
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 820
 
 Revision B. For B6, overflow is that of global route, setup and hold are the repair's own figures at global route,
 DRC is the router's marker count, and the last column counts hold buffers. R1 is reported as in revision A's table:
@@ -175,6 +184,15 @@ DRC is the router's marker count, and the last column counts hold buffers. R1 is
      - 0
      - 0
      - 1,155 hold buffers
+   * - R2 B
+     - 77fa321
+     - GDS, sign-off (SIGNOFF PASS)
+     - +25.9
+     - 0
+     - +1.4 func, -3.1 shift (sign-off: +0.6 in both)
+     - 0
+     - 0
+     - 747 hold buffers
 
 The layout pictures are written by ``scripts/layout_picture.tcl`` and reduced to 60% and 64 colours with
 ImageMagick's ``convert``. The script opens the viewer itself, so it is run as ``xvfb-run -a openroad -no_init
@@ -195,3 +213,4 @@ Records:
    a5-layout
    a6-b6-tree
    release-1.0
+   r2-leaf-buffers

@@ -211,9 +211,11 @@ one session: the worst setup path at SS and the worst hold path at FF in each mo
 
 The flow's report and sign-off differ on B's input path ``s_axis_tdata[243]``: the flow gives -3.1 ps in shift mode
 and at least +1.4 ps in func mode, sign-off +0.6 ps in both modes at FF (below). The flow's report loads SS and FF
-in one session, and its port budgets count from the registers' mean arrival, which sign-off takes one corner at a
-time; the difference has not been traced further. Sign-off's figure is the one judged; the margin is thin and is
-listed as open in the README.
+in one session. The port budgets count from the register that the sign-off helper's ``at_mean_arrival`` picks, and
+its source shows that with several corners loaded it takes the register nearest the mean at all of them, while
+sign-off, with one corner a session, takes the register nearest that corner's mean; the input budgets then count from
+different registers. That reading of the source is the likely cause; it was not measured. Sign-off's figure is the
+one judged; the margin is thin and is listed as open in the README.
 
 The tree report (``scripts/report_tree.tcl``, one corner a session, extracted parasitics) on the final databases,
 for the 18,590 registers on ``clk``:
@@ -339,3 +341,71 @@ The record went to ``runs/signoff.csv`` (commit 77fa321). Sign-off's figures:
 The project's own checks in the same run passed on both final databases: scan shift through all 50 chains (A 112 s,
 B 124 s), the floorplan, scan and Vt check, the four-state reset check, the pin comparison of B against A, and the
 bench figures of the RTL and both final netlists (hist 4.000, scatter 3.842, probe 1.000, probe latency 10).
+
+Hand-off views
+--------------
+
+``make views-both`` in sign-off S3 wrote the views of both revisions from their final databases, each mode and corner
+in a session of its own. Their ``MANIFEST`` files:
+
+.. code-block:: text
+
+   # hje_top hand-off views in build/views
+   # Written by checkout d3c6197
+   # file                          bytes  sha256
+   hje_top.gds                 136135396  769c78b5a9076caf8f53820bcd031f508bd18c25fc7c04a91b9e06b5c068a6e6
+   hje_top.odb                 230431146  31d2609c56d5316ceafe803f9ebe1ff205fbbf837d8417a12ada4ef050bf478f
+   hje_top.def                 126251149  bdaa81c5557aeb16a4b0e66ba06e7095e30d5c96d8a9d47aabc193407ce4df48
+   hje_top.lef                    102138  66d661b5809e0241edd81f9bd3b706e862f7bf51aba514f2a2f3ccbbba62a713
+   hje_top.v                     9845810  86fc290c1412e2e66eb66d6355bde7308d85bb1f38f0d39b71391006eb539862
+   hje_top_slow.lib               480076  857ada6ec354c3b1e269efc1b467d067dd3a59f709f05971d65d3b9e0e3aed6c
+   hje_top_fast.lib               479088  db99a90d7c420dba2607fa1a06bcf5e7d072f8c707415e1a15029c36ca6154fa
+   hje_top_slow.spef           134767549  2059e5370de86ef131bdc61a356bcde1538b11853c528b671af01b029efe59c2
+   hje_top_fast.spef           134767549  2059e5370de86ef131bdc61a356bcde1538b11853c528b671af01b029efe59c2
+   hje_top_func_slow.sdc            5108  561fffb73b379c61aad1721e15591ba9393aa4e20438f22f3217f9bacbf212c6
+   hje_top_func_fast.sdc            5108  f2c30cca2ae69c0a2265f28f6d92968f876bfbe6d6dc452a5a10fbd090fc16cb
+   hje_top_shift_slow.sdc           5147  33bc01d087928060fe65cb5d4afcaed8d63d92a4cf20d5b19adf053b71f342e6
+   hje_top_shift_fast.sdc           5139  998116e489dc7c94a02312f6f81a8150945b17b50f63ac8f197fdfc2e789040f
+
+.. code-block:: text
+
+   # hje_top hand-off views in build/views_b
+   # Written by checkout d3c6197
+   # file                          bytes  sha256
+   hje_top.gds                 127069994  9e6aca9b1068301a80bad6d3fdc1a50d36c7f99c2ba760f43c866d476236d032
+   hje_top.odb                 201338750  67bbe49e4bf629a0166ba6ded50b5ea4e48a2d4a7de9878c67f59a7afb6f0bc0
+   hje_top.def                 114913105  f655473310cba5496a207006f1744144b1bcbda68b53ef012f64dd3d82c41db2
+   hje_top.lef                    102138  93cc730b76ea8ac60e4d70b429cf4fecdc44000e59c0308bb590c653ed167873
+   hje_top.v                     9879912  be3ce4ab197cdd0815c7c0913472d9573276f4d87df7c86f0f1e2d7f74efc426
+   hje_top_slow.lib               480507  48e7ef99b8af2508bddc2661e6e81987d3c47af8b78bd73ddab217e828c4e756
+   hje_top_fast.lib               479328  12dee4587d14bf9b3dbf456b9704f02b5c87446783039e9e3cdbb67a530120ea
+   hje_top_slow.spef           133599232  856ba0a057cbab36bb406563a6935ceaa38f9936eb5e5e72841e64be48b96059
+   hje_top_fast.spef           133599232  856ba0a057cbab36bb406563a6935ceaa38f9936eb5e5e72841e64be48b96059
+   hje_top_func_slow.sdc            5111  a9653cd5f47d2df7428bcf2f3574ff150cbc9cd5d891c36a1bcc1e5c013b58c1
+   hje_top_func_fast.sdc            5110  de95a78ddb50a37350a309e6de22c99f67becad516985e2409c2ab63e674f442
+   hje_top_shift_slow.sdc           5136  a1d483084252ca126da58d7a3d625f516d46958ebf7ee8293e41969d56c8f73f
+   hje_top_shift_fast.sdc           5140  f7fc6b7c0917a586eaf28cbba127ed2963e7bf586d4f488fdf929b0fba4a6864
+
+``make views-check`` read every view back in a plain OpenROAD session of its own (KLayout for the GDS), revision A:
+
+.. code-block:: text
+
+   read_views: reading 13 views in build/views
+   read_views: hje_top.gds read by klayout: top cell hje_top 248.400 x 155.250 um, 202 cells, 42 layers (5 s)
+   read_views: hje_top.odb read by openroad read_db: block hje_top, die 248.400 x 155.250 um, 597596 instances, 64084 nets, 631 pins (3 s)
+   read_views: hje_top.def read by openroad read_def: block hje_top, die 248.400 x 155.250 um, 597596 instances, 64084 nets, 631 pins (9 s)
+   read_views: hje_top.lef read by openroad read_lef: macro hje_top 248.400 x 155.250 um, 631 pins (0 s)
+   read_views: hje_top.v read by openroad read_verilog and link_design at the slow corner: 63965 instances, 629 ports (7 s)
+   read_views: hje_top_slow.lib read by openroad read_liberty: library hje_top_slow, cell hje_top with 641 pins (1 s)
+   read_views: hje_top_fast.lib read by openroad read_liberty: library hje_top_fast, cell hje_top with 641 pins (0 s)
+   read_views: hje_top_slow.spef read by openroad read_spef on the netlist at the slow corner, 64082 nets, 1181 drivers unannotated (28 s)
+   read_views: hje_top_fast.spef read by openroad read_spef on the netlist at the fast corner, 64082 nets, 1181 drivers unannotated (27 s)
+   read_views: hje_top_func_slow.sdc read by openroad read_sdc on the netlist at the slow corner: clocks clk 1000 ps, pclk 10000 ps (10 s)
+   read_views: hje_top_func_fast.sdc read by openroad read_sdc on the netlist at the fast corner: clocks clk 1000 ps, pclk 10000 ps (12 s)
+   read_views: hje_top_shift_slow.sdc read by openroad read_sdc on the netlist at the slow corner: clocks clk 10000 ps, pclk 10000 ps (10 s)
+   read_views: hje_top_shift_fast.sdc read by openroad read_sdc on the netlist at the fast corner: clocks clk 10000 ps, pclk 10000 ps (8 s)
+   read_views: all 13 views read
+
+Revision B's read-back reads the same 13 files (248.400 x 139.590 um, 64,275 netlist instances, 64,408 nets in the
+SPEF, 1,165 drivers unannotated against A's 1,181). The GDS and SPEF files carry the time they were written, so their
+SHA-256 changes from one run to the next.

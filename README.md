@@ -6,18 +6,20 @@ clock. It takes the build side twice and then the probe side on a 256-bit AXI4-S
 SystemVerilog, 9 `fakeram_256x64` and 4 `fakeregfile_128x64` macros, and about 56,000 cells. It comes in two revisions
 from one frozen netlist: revision A on the base outline, and revision B, 10% lower, for the next stepping.
 
-![Revision A after routing, release run R1: count memories (west), directory (centre) and the bank field (east), units in colour](runs/r1-a-final.png)
+![Revision A after routing, run R2: count memories (west), directory (centre) and the bank field (east), units in colour](runs/r2-a-final.png)
 
-Release 1.0 is commit `997df4a`, released with one miss listed. Its figures come from the release run R1 (a clean
-clone taken to that commit before the stages that changed, see `runs/release-1.0.rst`), in which both revisions were
-built from one netlist, routed and judged by `signoff run --release`. Both end SIGNOFF FAIL on one item only, the
-clock-pin slew at TT on one clock leaf each, listed in `signoff/pending`; the other 28 checks pass in both. The runs and their commits are listed in
-`runs/index.rst`. Figures through the macros rest on their typical-only Liberty, derated by 10%, so they are
-estimates.
+Commit `77fa321` is the candidate for release 1.1. Both revisions end SIGNOFF PASS in run R2's sign-off S3
+(`make signoff SIGNOFF_ARGS=--record`), 28 checks passed each, with nothing in `signoff/pending`. Run R2
+(`runs/r2-leaf-buffers.rst`) took the placed databases of the release run R1 through the tree, routing, the repairs
+on the routed database, GDS, views and sign-off again, after one change in the tree stage (leaf buffers moved to
+their sinks). The release run of 77fa321 from a clean checkout (`make signoff SIGNOFF_ARGS=--release`, run R3) had
+not ended when this was written. Release 1.0 (commit `997df4a`, run R1, `runs/release-1.0.rst`) had one miss listed,
+the clock-pin slew at TT. The runs and their commits are listed in `runs/index.rst`. Figures through the macros rest
+on their typical-only Liberty, derated by 10%, so they are estimates.
 
 ## Targets and results
 
-Sign-off figures are those of the release run's sign-off on the final databases of revisions A and B.
+Sign-off figures are those of run R2's sign-off on the final databases of revisions A and B.
 
 | Target | Limit | Revision A | Revision B |
 |---|---|---|---|
@@ -25,25 +27,25 @@ Sign-off figures are those of the release run's sign-off on the final databases 
 | Scatter rate, uniform keys | 3 tuples/cycle or more | 3.84 | 3.84 |
 | Probe rate | 1 key/cycle | 1.00 | 1.00 |
 | Probe latency | 11 cycles at most | 10 (RTL and final netlist) | 10 (final netlist) |
-| Cells | about 50,000 | 55,800 synthesized (51,964 without buffers and ties), 64,000 placed at the end | the same netlist, 64,688 at the end |
+| Cells | about 50,000 | 55,800 synthesized (51,964 without buffers and ties), 63,952 placed at the end | the same netlist, 64,262 at the end |
 | Outline | A: 1.6:1 at 45%, at most 38,600 um2; B: at most 34,740 um2, about 55% | 248.400 x 155.250 um, 38,564 um2; core 36,839 um2 | 248.400 x 139.590 um, 34,674 um2; core 33,017 um2 |
-| Utilization | 45% (A), about 55% (B) | 45.0% synthesized, 49.2% placed, 52.6% routed | 50.2% synthesized, 54.9% placed, 58.8% routed |
+| Utilization | 45% (A), about 55% (B) | 45.0% synthesized, 49.2% placed, 52.6% routed | 50.2% synthesized, 54.9% placed, 58.7% routed |
 | Pins | B: west, east and south as A; APB in A's order | 629 pins | all 629 in place (pin comparison of the final databases) |
 | SLVT share | 32% at most | 9.1% routed | 9.2% routed |
 | Scan chains | 500 flops at most | 50 chains, 379 to 380 on `clk`, 87 on `pclk`; all shift in the final database | the same |
 | Signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
-| Routing | no overflow, no violations | 0 overflow, 0 router violations (9 passes) | 0 overflow, 0 router violations (6 passes) |
-| Setup, `func` | 0 ps | +3.8 ps SS, +142.6 TT, +201.5 FF | +4.0 ps SS, +155.9 TT, +210.9 FF |
-| Hold, `func` and `shift` | 0 ps | +16.1 ps SS, +7.4 TT, +1.4 FF | +15.8 ps SS, +8.1 TT, +1.2 FF |
-| Port registers about the mean, `clk` | 50 ps | 37.3 ps SS, 30.2 TT, 28.5 FF | 37.3 ps SS, 27.6 TT, 22.1 FF |
-| Clock insertion, registers | | 303 to 393 ps at SS, mean 358 ps | 311 to 419 ps at SS, mean 368 ps |
-| Clock-pin slew at TT | 60 ps | **67.6 ps on 8 of 18,686 pins (pending)** | **64.1 ps on 9 of 18,686 pins (pending)** |
-| Electrical slew and capacitance | Liberty limits | pass | pass |
+| Routing | no overflow, no violations | 0 overflow, 0 router violations (8 passes) | 0 overflow, 0 router violations (8 passes) |
+| Setup, `func` | 0 ps | +22.9 ps SS, +146.7 TT, +207.2 FF | +25.9 ps SS, +158.6 TT, +213.1 FF |
+| Hold, `func` and `shift` | 0 ps | +13.4 ps SS, +7.4 TT, +1.9 FF | +16.5 ps SS, +8.6 TT, +0.6 FF |
+| Port registers about the mean, `clk` | 50 ps | 36.6 ps SS, 29.1 TT, 27.3 FF | 26.1 ps SS, 19.5 TT, 18.9 FF |
+| Clock insertion, registers | | 316 to 389 ps at SS, mean 357 ps | 311 to 420 ps at SS, mean 366 ps |
+| Clock-pin slew at TT | 60 ps | 54.7 ps, 0 of 18,686 pins over | 47.2 ps, 0 over |
+| Electrical slew and capacitance | Liberty limits | pass (slew 301.8 of 320 ps) | pass (slew 314.6 of 320 ps) |
 | Power at the workload | | 100.4 mW at TT | 100.4 mW at TT |
 | Static IR drop | 3% per rail | VDD 1.88%, VSS 2.70% | VDD 1.61%, VSS 2.87% |
 | Gate-level simulation, equivalence | pass | 24 of 24, 6 of 6 | 24 of 24, 6 of 6 |
 | LVS, DRC, routing check | pass | pass, 0 DRC violations | pass, 0 DRC violations |
-| Sign-off verdict, release run | SIGNOFF PASS | SIGNOFF FAIL: 28 checks pass, `clocks` fails on the pending clock-pin slew | SIGNOFF FAIL: 28 checks pass, `clocks` fails on the pending clock-pin slew |
+| Sign-off verdict, run R2 (S3) | SIGNOFF PASS | SIGNOFF PASS (28 checks) | SIGNOFF PASS (28 checks) |
 
 ## What is closed and what is open
 
@@ -59,37 +61,41 @@ Closed:
   `hje_egress`) is answered by a bench assertion that the closing beat always leaves in its first pending cycle; a
   run that holds it back one cycle fails that assertion (`tests/checks/egress_close_stall.sh`).
 - Both revisions from one netlist to GDS with the project's own floorplan, macro, pin, power grid, scan, clock tree,
-  clock routing, repair and routed-database repair scripts (`make finals`). Run A5's misses are closed at their
-  cause: the clock trunk rule (double spacing between clock buffers, on M4 to M7) keeps the routed tree the built
-  one, the port registers are balanced against the mean arrival (within 37.3 ps at SS against A5's 61.2), the
-  APB reset synchronizer sits among the APB registers, `scan_en` runs behind bounded leaves and region buffers (no
-  slew miss), and hold at FF is met in both modes with no delay cell on the routed database.
+  clock routing, repair and routed-database repair scripts (`make finals`), signed off. Run A5's misses are closed at
+  their cause: the clock trunk rule (double spacing between clock buffers, on M4 to M7) keeps the routed tree the
+  built one, the port registers are balanced against the mean arrival, the APB reset synchronizer sits among the APB
+  registers, `scan_en` runs behind bounded leaves and region buffers, and hold at FF is met in both modes with no
+  delay cell on the routed database. Run R1's clock-pin slew miss is closed at its cause: leaf buffers that the tree
+  builder left up to 53 um from their registers are moved to them (38 in A, 53 in B), so no leaf runs tens of
+  microns on M2 and M3 (67.6 to 54.7 ps in A, 64.1 to 47.2 ps in B, at TT).
 - The hand-off views of both revisions (`make views-both`): GDS, database and DEF, LEF, netlist, Liberty at SS and
   FF, SPEF, SDC per mode and corner that reads without any project script, and a `MANIFEST`; every view read back
-  (`make views-check`). The release record lists each with its size and SHA-256.
+  (`make views-check`). Run R2's record lists each with its size and SHA-256.
 - The project's own checks on both final databases: the floorplan and scan check, the four-state reset check, the
   scan shift simulation (all 50 chains), the pin comparison of the two final databases, and the bench figures of the
   RTL against both final netlists (same rates, probe latency 10). Each is seen to fail on a bad input in
   `tests/checks/` (`make check-bad-inputs`, `make scan-sim-bad-input`, `make compare-pins-bad-input`,
   `make views-bad-input`, `make bench-figures-bad-input`).
-- CI (`.ci/run`, which calls `make ci`) passed all six steps on a clean clone of commit cb9fcb6 with an empty HOME
-  in 10 minutes (603 s), after the release run.
+- CI (`.ci/run`, which calls `make ci`) passed all six steps on a clean clone of commit cb9fcb6 with an empty HOME in
+  10 minutes (603 s); the commits since change the tree stage, records and probes, none of which `make ci` runs.
 
 Open:
 
-- Clock-pin slew at TT: one leaf of a bump unit's write gate in each revision (A: 67.6 ps on 8 pins, B: 64.1 ps on 9
-  pins, against 60). The tree splits slow clock pins at 60 ps on placement estimates, and the routed wire of these
-  leaves ended slower. A copy of the leaf buffer on the routed database was tried and its incremental route stopped
-  with DRT-1231, and an SLVT driver gains only about 1 ps, since the slew is the wire's (see the release record). The next change is the tree's split at 50 ps, which needs the tree and
-  routing again. Listed in `signoff/pending`, so neither revision is signed off.
-- Hold at FF is met by 1.4 ps (A) and 1.2 ps (B), and setup at SS by 3.8 and 4.0 ps: met, with little margin.
+- Hold at FF is met by 1.9 ps (A) and 0.6 ps (B), B's on the input port `s_axis_tdata[243]`. The flow's own report,
+  which loads SS and FF in one session, gives that path -3.1 ps in shift mode and at least +1.4 ps in func mode,
+  against sign-off's +0.6 ps in both. The likely cause, read from the source of the sign-off helper that sets the
+  port budgets and not measured: with two corners loaded it picks another reference register than with one. The
+  routed-database repair runs in such a two-corner session too. Electrical slew in B is 314.6 ps against 320.
 - Sign-off counts each memory's Liberty power and adds the 3.0 and 2.0 mW of the limits on top, so the workload
   power is 100.4 mW against the 50 to 55 mW planned, and the IR drop is checked at that power. The requirement reads
   as 3.0 and 2.0 mW for each memory, so the locked `power.macro_mw` may overstate it.
-- The release run took commits while it ran and was restarted once after a machine stop, each time before the stages
-  that the change reads (listed in the release record); one uninterrupted `make signoff` from an empty `build/` at
-  997df4a has not been run. It takes about six hours on this machine (detailed route about 80 minutes per revision
-  side by side).
+- Run R2 started from R1's placed databases in R1's clone, whose placement recipes and inputs are unchanged, and
+  repeated every stage from the tree on. The release run R3, one uninterrupted `make signoff SIGNOFF_ARGS=--release`
+  from an empty `build/` in a clean clone of 77fa321, started on 2026-12-22 at 02:55 and had not ended when this was
+  written; it takes about three hours on this machine (placement 22 minutes, detailed route about 70 minutes per
+  revision side by side, sign-off and checks 40 minutes).
+- The gated registers of revision B still spread over 108.8 ps at SS (311.0 to 419.8 ps); the tree builder balances
+  gated against free branches only coarsely. No sign-off item limits it.
 
 ## Using the repository
 
