@@ -76,8 +76,8 @@ Closed:
   RTL against both final netlists (same rates, probe latency 10). Each is seen to fail on a bad input in
   `tests/checks/` (`make check-bad-inputs`, `make scan-sim-bad-input`, `make compare-pins-bad-input`,
   `make views-bad-input`, `make bench-figures-bad-input`).
-- CI (`.ci/run`, which calls `make ci`) passed all six steps on a clean clone of commit cb9fcb6 with an empty HOME in
-  10 minutes (603 s); the commits since change the tree stage, records and probes, none of which `make ci` runs.
+- CI (`.ci/run`, which calls `make ci`) passed all six steps on a clean clone of commit b30c2fa with an empty HOME in
+  16 minutes (964 s), at the lowest priority beside the routing of run R3 (603 s alone on cb9fcb6).
 
 Open:
 
