@@ -409,3 +409,9 @@ in a session of its own. Their ``MANIFEST`` files:
 Revision B's read-back reads the same 13 files (248.400 x 139.590 um, 64,275 netlist instances, 64,408 nets in the
 SPEF, 1,165 drivers unannotated against A's 1,181). The GDS and SPEF files carry the time they were written, so their
 SHA-256 changes from one run to the next.
+
+Release run
+-----------
+
+Commit 77fa321 adds the record of S3 to ``runs/signoff.csv``. Its release run, R3, is one ``make signoff
+SIGNOFF_ARGS=--release`` from a clean checkout; see its own record.
