@@ -47,5 +47,5 @@ ran beside it at the lowest priority.
 
 The repairs on the routed database made the same 24 (A) and 40 (B) threshold-voltage swaps and no buffer, and the
 final timing report (worst slack and worst paths in each mode) and the tree report at SS, TT and FF give R2's
-figures to the last digit (``runs/r2-leaf-buffers.rst``). The final databases differ from R2's in their bytes; the
-paths written into them (the clone's folder) were not compared.
+figures to the last digit (``runs/r2-leaf-buffers.rst``). The final databases differ from R2's in their bytes, as the
+global-route databases already did; what differs was not looked for.
