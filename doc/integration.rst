@@ -164,7 +164,7 @@ so the GDS holds no memory contents.
 Measured in run R2
 ------------------
 
-Figures of run R2 (commit 77fa321) on the final databases. Insertion is the clock arrival at the
+Figures of run R2 (commit 77fa321, release 1.1, repeated by its release run R3) on the final databases. Insertion is the clock arrival at the
 registers' clock pins from the ``clk`` pin, from ``scripts/report_tree.tcl`` with the flow's extraction, one corner a
 session; the port-register spread and the ``pclk`` means are sign-off's, over every register on a port path.
 
@@ -211,7 +211,7 @@ Known limits
 ------------
 
 - Figures through the memories rest on their typical-only Liberty, derated by 10%, and are estimates.
-- Both revisions end SIGNOFF PASS in run R2 (commit 77fa321), where release 1.0 had 8 (A) and 9 (B) clock pins over the 60 ps
+- Both revisions end SIGNOFF PASS in release 1.1 (commit 77fa321), where release 1.0 had 8 (A) and 9 (B) clock pins over the 60 ps
   clock-pin slew limit at TT.
 - Hold at FF is met by 1.9 ps (A) and 0.6 ps (B); B's worst hold path starts at the input port ``s_axis_tdata[243]``.
   Inside a chip the block's hold can read a few ps worse than alone, so the chip's timing should check hold at the

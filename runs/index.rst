@@ -114,7 +114,7 @@ last column counts hold buffers. Sign-off's figures for A4 and A5 are in their r
      - 0
      - 872
    * - R2 A
-     - 77fa321
+     - 77fa321 (release 1.1)
      - GDS, sign-off (SIGNOFF PASS)
      - +22.9
      - 0
@@ -185,7 +185,7 @@ DRC is the router's marker count, and the last column counts hold buffers. R1 is
      - 0
      - 1,155 hold buffers
    * - R2 B
-     - 77fa321
+     - 77fa321 (release 1.1)
      - GDS, sign-off (SIGNOFF PASS)
      - +25.9
      - 0
@@ -214,3 +214,4 @@ Records:
    a6-b6-tree
    release-1.0
    r2-leaf-buffers
+   release-1.1

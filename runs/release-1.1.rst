@@ -49,3 +49,22 @@ The repairs on the routed database made the same 24 (A) and 40 (B) threshold-vol
 final timing report (worst slack and worst paths in each mode) and the tree report at SS, TT and FF give R2's
 figures to the last digit (``runs/r2-leaf-buffers.rst``). The final databases differ from R2's in their bytes, as the
 global-route databases already did; what differs was not looked for.
+
+Sign-off S4, the release
+------------------------
+
+The views of both revisions were written and read back (13 views each), and ``signoff run --release`` ran on both
+final databases side by side at 7 jobs each, from 05:25; the whole run ended at 05:46, 2 h 51 min after it started:
+
+.. code-block:: text
+
+   SIGNOFF PASS hje: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hje_b: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  record       19 of 19 items passed, 0 s        (each revision, against runs/signoff.csv)
+
+Every item of every check gives the text of sign-off S3 (run R2) but the folder named in the mutants check, so the
+figures of ``runs/r2-leaf-buffers.rst`` are those of release 1.1. The DRC deck's windows were not compared item by
+item. The project's own checks in the same run passed on both final databases: scan shift through all 50 chains
+(92 s for A, 86 s for B), the floorplan, scan and Vt check, the four-state reset check (no unknown control output
+from ``clk`` cycle 26 to 666), the pin comparison of B against A, and the bench figures of the RTL and both final
+netlists.

@@ -8,18 +8,19 @@ from one frozen netlist: revision A on the base outline, and revision B, 10% low
 
 ![Revision A after routing, run R2: count memories (west), directory (centre) and the bank field (east), units in colour](runs/r2-a-final.png)
 
-Commit `77fa321` is the candidate for release 1.1. Both revisions end SIGNOFF PASS in run R2's sign-off S3
-(`make signoff SIGNOFF_ARGS=--record`), 28 checks passed each, with nothing in `signoff/pending`. Run R2
-(`runs/r2-leaf-buffers.rst`) took the placed databases of the release run R1 through the tree, routing, the repairs
-on the routed database, GDS, views and sign-off again, after one change in the tree stage (leaf buffers moved to
-their sinks). The release run of 77fa321 from a clean checkout (`make signoff SIGNOFF_ARGS=--release`, run R3) had
-not ended when this was written. Release 1.0 (commit `997df4a`, run R1, `runs/release-1.0.rst`) had one miss listed,
-the clock-pin slew at TT. The runs and their commits are listed in `runs/index.rst`. Figures through the macros rest
-on their typical-only Liberty, derated by 10%, so they are estimates.
+Release 1.1 is commit `77fa321`. Both revisions end SIGNOFF PASS in its release run R3, one uninterrupted `make
+signoff SIGNOFF_ARGS=--release` from a clean checkout with `build/` empty (`runs/release-1.1.rst`), 29 checks passed
+each (the record check among them), with nothing in `signoff/pending`. R3 repeated run R2 (`runs/r2-leaf-buffers.rst`), which had taken the placed
+databases of release run R1 through the tree, routing, the repairs on the routed database, GDS, views and sign-off
+again after one change in the tree stage (leaf buffers moved to their sinks). Release 1.0 (commit `997df4a`, run R1,
+`runs/release-1.0.rst`) had one miss listed, the clock-pin slew at TT. The runs and their commits are listed in
+`runs/index.rst`. Figures through the macros rest on their typical-only Liberty, derated by 10%, so they are
+estimates.
 
 ## Targets and results
 
-Sign-off figures are those of run R2's sign-off on the final databases of revisions A and B.
+Sign-off figures are those of run R2's sign-off S3 on the final databases of revisions A and B; the release run R3
+repeated them.
 
 | Target | Limit | Revision A | Revision B |
 |---|---|---|---|
@@ -45,7 +46,7 @@ Sign-off figures are those of run R2's sign-off on the final databases of revisi
 | Static IR drop | 3% per rail | VDD 1.88%, VSS 2.70% | VDD 1.61%, VSS 2.87% |
 | Gate-level simulation, equivalence | pass | 24 of 24, 6 of 6 | 24 of 24, 6 of 6 |
 | LVS, DRC, routing check | pass | pass, 0 DRC violations | pass, 0 DRC violations |
-| Sign-off verdict, run R2 (S3) | SIGNOFF PASS | SIGNOFF PASS (28 checks) | SIGNOFF PASS (28 checks) |
+| Sign-off verdict, release run R3 | SIGNOFF PASS | SIGNOFF PASS (29 checks) | SIGNOFF PASS (29 checks) |
 
 ## What is closed and what is open
 
@@ -89,11 +90,6 @@ Open:
 - Sign-off counts each memory's Liberty power and adds the 3.0 and 2.0 mW of the limits on top, so the workload
   power is 100.4 mW against the 50 to 55 mW planned, and the IR drop is checked at that power. The requirement reads
   as 3.0 and 2.0 mW for each memory, so the locked `power.macro_mw` may overstate it.
-- Run R2 started from R1's placed databases in R1's clone, whose placement recipes and inputs are unchanged, and
-  repeated every stage from the tree on. The release run R3, one uninterrupted `make signoff SIGNOFF_ARGS=--release`
-  from an empty `build/` in a clean clone of 77fa321, started on 2026-12-22 at 02:55 and had not ended when this was
-  written; it takes about three hours on this machine (placement 22 minutes, detailed route about 70 minutes per
-  revision side by side, sign-off and checks 40 minutes).
 - The gated registers of revision B still spread over 108.8 ps at SS (311.0 to 419.8 ps); the tree builder balances
   gated against free branches only coarsely. No sign-off item limits it.
 
