@@ -92,6 +92,8 @@ Open:
   as 3.0 and 2.0 mW for each memory, so the locked `power.macro_mw` may overstate it.
 - The gated registers of revision B still spread over 108.8 ps at SS (311.0 to 419.8 ps); the tree builder balances
   gated against free branches only coarsely. No sign-off item limits it.
+- The release run's global-route and final databases differ from run R2's in their bytes while every stage figure and
+  every sign-off item is equal; what differs was not looked for.
 
 ## Using the repository
 
@@ -108,6 +110,7 @@ ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make views-both` | Hand-off views of both revisions in `build/views` and `build/views_b`, each with a `MANIFEST` (`make views-a`, `make views-b` for one); `make views-check` reads one set back |
 | `make signoff` | Everything from a clean checkout: both revisions to GDS, their views, `signoff run` on `signoff/hje.toml` and `signoff/hje_b.toml`, and the project's own checks on both final databases; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `SIGNOFF_ARGS=--release` is the release run |
 | `make scan-sim`, `make compare-pins`, `make bench-figures`, `make power-sources` | Scan shift simulation, pin comparison of the revisions, bench figures of the RTL and both final netlists, IR-drop feed points |
+| `make probe-leaf-geometry` | Per clock net driving registers: worst clock-pin slew, sinks and the driver's distance from their centre (`scripts/probe_leaf_geometry.tcl`); `scripts/probe_net_layers.py` gives a routed net's length per layer from a DEF |
 | `make check-bad-inputs`, `make views-bad-input`, `make compare-pins-bad-input`, `make scan-sim-bad-input`, `make bench-figures-bad-input` | Show each project check failing on its bad input |
 
 Runs and their records are in `runs/`.
