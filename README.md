@@ -10,7 +10,7 @@ from one frozen netlist: revision A on the base outline, and revision B, 10% low
 
 Release 1.1 is commit `77fa321`. Both revisions end SIGNOFF PASS in its release run R3, one uninterrupted `make
 signoff SIGNOFF_ARGS=--release` from a clean checkout with `build/` empty (`runs/release-1.1.rst`), 29 checks passed
-each (the record check among them), with nothing in `signoff/pending`. R3 repeated run R2 (`runs/r2-leaf-buffers.rst`), which had taken the placed
+each (the record check among them), with nothing in the list of open items (`tb/pending`, once `signoff/pending`). R3 repeated run R2 (`runs/r2-leaf-buffers.rst`), which had taken the placed
 databases of release run R1 through the tree, routing, the repairs on the routed database, GDS, views and sign-off
 again after one change in the tree stage (leaf buffers moved to their sinks). Release 1.0 (commit `997df4a`, run R1,
 `runs/release-1.0.rst`) had one miss listed, the clock-pin slew at TT. The runs and their commits are listed in
