@@ -4,7 +4,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_vt.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 
+# Time with the routed extraction
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
+}
+
 # Read the constraints as after the tree, with scan_en free
+# They follow the parasitics, so that the port budgets' reference register is chosen on the routed tree.
 set ::clock_tree_built 1
 foreach file $::env(HJE_CTS_SDC) {
   read_sdc $file
@@ -13,8 +19,6 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_en]
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-
-# Time with the routed extraction
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route.spef
 }

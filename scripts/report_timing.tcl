@@ -1,43 +1,62 @@
-# Timing report of one database in one mode
+# Timing report of one database in one mode at one corner
 
-# Load libraries, the database and the mode's constraints
 source $::env(SCRIPTS_DIR)/util.tcl
+
+# Load the one corner's Liberty
+# Port budgets count from the register nearest the mean arrival at each corner, so each corner is timed in a session
+# of its own, as sign-off does; with both loaded the reference register is the best compromise of the two.
+set corner $::env(HJE_REPORT_CORNER)
+set libraries [dict create slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)]
+if {![dict exists $libraries $corner]} {
+  error "report_timing.tcl: HJE_REPORT_CORNER must be slow or fast, not '$corner'"
+}
 source $::env(PLATFORM_TCL)
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+define_corners $corner
+foreach file [dict get $libraries $corner] {
+  read_liberty -corner $corner $file
+}
+
+# Load the database, its parasitics and the mode's constraints
+# The constraints come last, as in sign-off, so that the port budgets' reference register is chosen with the wires
+# in place.
 read_db $::env(HJE_REPORT_DB)
+source $::env(LAYER_PARASITICS_FILE)
+if {[env_var_exists_and_non_empty HJE_REPORT_SPEF]} {
+  read_spef -corner $corner $::env(HJE_REPORT_SPEF)
+  set parasitics "from $::env(HJE_REPORT_SPEF)"
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "estimated from placement, clock wires on M5"
+}
 foreach file $::env(HJE_REPORT_SDC) {
   read_sdc $file
 }
-source $::env(LAYER_PARASITICS_FILE)
-puts "Timing of $::env(HJE_REPORT_DB) in mode $::env(HJE_REPORT_MODE)"
+puts "Timing of $::env(HJE_REPORT_DB) in mode $::env(HJE_REPORT_MODE) at corner $corner, parasitics $parasitics"
 
-# Extracted parasitics at each corner for a routed database, else wires estimated from placement
-if {[env_var_exists_and_non_empty HJE_REPORT_SPEF]} {
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(HJE_REPORT_SPEF)
-  }
-  puts "Parasitics from $::env(HJE_REPORT_SPEF) at both corners"
-} else {
-  estimate_parasitics -placement
-  puts "Parasitics estimated from placement"
+# Name the registers that the port budgets count from
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock pin_name
+  set pin [get_pins $pin_name]
+  set arrival [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+  puts [format "Port budgets on %s count from %s, %.1f ps, mean of the registers %.1f ps" $clock $pin_name $arrival \
+    [mean_clock_arrival $clock]]
 }
 
-# Summarize setup and hold over both corners
+# Summarize setup and hold
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
 
-# Worst setup paths, one per endpoint group
-report_checks -path_delay max -group_path_count 12 -endpoint_path_count 1 -corner slow -fields {fanout cap slew} -digits 1
-report_checks -path_delay min -group_path_count 3 -corner slow -digits 1
-report_checks -path_delay min -group_path_count 3 -corner fast -digits 1
+# Worst setup paths, one per endpoint group, and worst hold paths
+report_checks -path_delay max -group_path_count 12 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
 
 # List the 500 worst setup endpoints
-report_checks -path_delay max -group_path_count 500 -endpoint_path_count 1 -corner slow -format end -digits 1
+report_checks -path_delay max -group_path_count 500 -endpoint_path_count 1 -format end -digits 1
 
-# Split the worst setup path at SS and the worst hold path at FF into cells, wires and clock
-# Launch and capture latency are read at the registers' clock pins, late for setup and early for hold, which with
-# both corners loaded gives the slow corner's late and the fast corner's early arrival.
+# Split the worst setup and hold paths into cells, wires and clock
+# Launch and capture latency are read at the registers' clock pins, late for setup and early for hold.
 proc clock_latency {pin_name side} {
   if {$side eq "max"} {
     return [get_property [get_pins $pin_name] arrival_max_rise]
@@ -55,7 +74,7 @@ proc clock_pin {inst_name} {
 }
 
 proc report_split {label side corner} {
-  set path_end [lindex [find_timing_paths -path_delay $side -corner $corner -sort_by_slack -group_path_count 1] 0]
+  set path_end [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1] 0]
   if {$path_end eq ""} {
     error "report_timing.tcl: no $side path at $corner"
   }
@@ -104,5 +123,6 @@ proc report_split {label side corner} {
   puts [format "Worst %s: %s to %s, slack %.1f ps; cells %.1f ps, wires %.1f ps, %s, %s" $label $start $end \
     $slack $cells $wires $launch_text $capture_text]
 }
-report_split "setup at SS" max slow
-report_split "hold at FF" min fast
+set corner_label [dict get {slow SS fast FF} $corner]
+report_split "setup at $corner_label" max $corner
+report_split "hold at $corner_label" min $corner

@@ -24,8 +24,9 @@ if {[env_var_exists_and_non_empty HJE_TREE_SPEF]} {
   set parasitics "extracted"
 } else {
   source $::env(LAYER_PARASITICS_FILE)
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  set parasitics "estimated from placement"
+  set parasitics "estimated from placement, clock wires on M5"
 }
 foreach file $::env(HJE_TREE_SDC) {
   read_sdc $file
