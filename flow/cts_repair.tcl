@@ -137,10 +137,7 @@ set_propagated_clock [all_clocks]
 # Free scan_en again, so that shift paths keep their hold repair
 unset_case_analysis [get_ports scan_en]
 
-# Bring the port registers to the mean arrival of all registers
-# Port budgets count from that mean, and sign-off holds every register on a port path within 50 ps of it. Port
-# registers of one leaf that lie further off than the target get a buffer of the leaf's own cell, driven from the
-# nearby tree net whose arrival then lands them nearest the mean.
+# Register clock pins and their mean arrival
 estimate_parasitics -placement
 set register_pins {}
 foreach pin [all_registers -clock clk -clock_pins] {
@@ -155,6 +152,50 @@ proc mean_arrival {pins} {
   }
   return [expr {$sum / [llength $pins]}]
 }
+
+# Give slow clock pins a buffer of their own
+# A few gated nets reach the registers of two probe stages that placement keeps about 50 um apart, and their leaf
+# buffer then drives a long wire. Each such net's pins above the slew target get a buffer at their centre, on
+# every clock.
+estimate_parasitics -placement
+set slew_target $::env(HJE_CLOCK_SLEW_PS)
+set slow_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > $slew_target} {
+    dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set split_buffer $::env(HJE_CLOCK_SPLIT_BUFFER)
+set index 0
+dict for {net_name pins} $slow_pins {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set count [llength $pins]
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell $split_buffer -net [get_nets $net_name] -load_pins $pins \
+    -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
+    -buffer_name clkbuf_split_$index -net_name clknet_split_$index
+  puts "Clock tree: $count pins of $net_name over $slew_target ps moved to clknet_split_$index"
+  incr index
+}
+if {$index} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Bring early groups in and late leaves forward
+# This follows the split above, whose buffers add a stage to the pins they take.
+source $::env(HJE_ROOT)/flow/clock_balance.tcl
+
+# Bring the port registers to the mean arrival of all registers
+# Port budgets count from that mean, and sign-off holds every register on a port path within 50 ps of it. Port
+# registers of one leaf that lie further off than the target get a buffer of the leaf's own cell, driven from the
+# nearby tree net whose arrival then lands them nearest the mean.
 set port_cells [dict create]
 foreach pin [get_fanout -flat -endpoints_only -from [get_ports {s_axis_* m_axis_tready}]] {
   dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
@@ -252,41 +293,6 @@ if {$index} {
   estimate_parasitics -placement
 }
 port_spread "port registers after balancing" $register_pins $port_pins
-
-# Give slow clock pins a buffer of their own
-# A few gated nets reach the registers of two probe stages that placement keeps about 50 um apart, and their leaf
-# buffer then drives a long wire. Each such net's pins above the slew target get a buffer at their centre, on
-# every clock.
-estimate_parasitics -placement
-set slew_target $::env(HJE_CLOCK_SLEW_PS)
-set slow_pins [dict create]
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] > $slew_target} {
-    dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-}
-set split_buffer $::env(HJE_CLOCK_SPLIT_BUFFER)
-set index 0
-dict for {net_name pins} $slow_pins {
-  set x 0
-  set y 0
-  foreach pin $pins {
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
-  }
-  set count [llength $pins]
-  set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell $split_buffer -net [get_nets $net_name] -load_pins $pins \
-    -location [list [expr {$x / $count / double($dbu)}] [expr {$y / $count / double($dbu)}]] \
-    -buffer_name clkbuf_split_$index -net_name clknet_split_$index
-  puts "Clock tree: $count pins of $net_name over $slew_target ps moved to clknet_split_$index"
-  incr index
-}
-if {$index} {
-  detailed_placement
-  estimate_parasitics -placement
-}
 
 # Report latency, skew and clock pin slew
 foreach corner {slow fast} {
