@@ -4,14 +4,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_drt.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 
-# Read the constraints as after the tree, with scan_en free
-set ::clock_tree_built 1
-foreach file $::env(HJE_CTS_SDC) {
-  read_sdc $file
-}
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
-
 # Extract once and read the result at each corner
 # The flow's final report reads one SPEF for both corners, which leaves fast-corner hold a few ps off.
 define_process_corner -ext_model_index 0 X
@@ -26,6 +18,28 @@ proc read_parasitics {spef} {
   }
 }
 read_parasitics $spef
+
+# Read the constraints as after the tree, with scan_en free
+# They follow the parasitics, so that the port budgets' reference register is chosen on the routed tree.
+set ::clock_tree_built 1
+foreach file $::env(HJE_CTS_SDC) {
+  read_sdc $file
+}
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+read_parasitics $spef
+
+# Measure how far the reference register lies from each corner's mean
+# With both corners loaded one register serves both, while sign-off takes the register nearest the mean at each.
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock pin_name
+  lassign [::clock_arrival::measure $clock] name pins means
+  set reference [dict get $pins $::clock_arrival::chosen($key)]
+  foreach corner [dict keys $means] {
+    puts [format "Route ECO: port budgets on %s count from %s, %+.2f ps from the mean at %s" $clock $pin_name \
+      [expr {([dict get $reference $corner] - [dict get $means $corner]) * 1e12}] $corner]
+  }
+}
 
 proc report_state {label} {
   report_worst_slack -max -digits 1
@@ -68,6 +82,110 @@ proc drives_clock {inst} {
   }
   return 0
 }
+
+# Move cells with setup slack to spare to RVT
+# RVT leaks far less than LVT and SLVT, and a slower cell only adds hold slack on its data paths. Every cell off the
+# clock network whose pins all keep the reserve at SS moves. Registers move too, so their hold time is checked with
+# the rest. A swap is taken back where a path through it then ends under the floor for setup, where a register's
+# own hold time leaves a path under the hold target, or where its output slews past the limit given.
+set recover_reserve $::env(HJE_ECO_RECOVER_RESERVE)
+set recover_floor $::env(HJE_ECO_RECOVER_FLOOR)
+set recover_slew $::env(HJE_ECO_RECOVER_SLEW_PS)
+set recover_hold $::env(HJE_ECO_HOLD_MARGIN)
+proc flavour_counts {block} {
+  set counts [dict create L 0 R 0 SL 0]
+  foreach inst [$block getInsts] {
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> vt]} {
+      dict incr counts $vt
+    }
+  }
+  return "[dict get $counts L] LVT, [dict get $counts R] RVT, [dict get $counts SL] SLVT"
+}
+puts "Route ECO: before recovery, [flavour_counts $block]"
+set recovered [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [drives_clock $inst]} {
+    continue
+  }
+  set twin [vt_twin $inst R]
+  if {$twin eq ""} {
+    continue
+  }
+  set cell [sta::find_instance [$inst getName]]
+  set pins [get_pins -of_objects $cell -filter "direction != internal"]
+  set keeps 1
+  set outputs 0
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || $slack > 1e20} {
+      continue
+    }
+    if {$slack < $recover_reserve} {
+      set keeps 0
+      break
+    }
+    if {[get_property $pin direction] eq "output"} {
+      incr outputs
+    }
+  }
+  if {!$keeps || !$outputs} {
+    continue
+  }
+  dict set recovered [$inst getName] [[$inst getMaster] getName]
+  replace_cell $cell [lindex [get_lib_cells */[$twin getName]] 0]
+}
+read_parasitics $spef
+puts "Route ECO: [dict size $recovered] cells moved to RVT with $recover_reserve ps of setup slack or more"
+
+# Take back swaps on paths under the floor
+proc take_back {names recovered_name} {
+  upvar #0 $recovered_name recovered
+  set count 0
+  foreach name $names {
+    if {![dict exists $recovered $name]} {
+      continue
+    }
+    replace_cell [sta::find_instance $name] [lindex [get_lib_cells */[dict get $recovered $name]] 0]
+    dict unset recovered $name
+    incr count
+  }
+  return $count
+}
+set ::recovered $recovered
+for {set pass 1} {$pass <= 8} {incr pass} {
+  set names [dict create]
+  foreach {delay target} [list max $recover_floor min $recover_hold] {
+    foreach path [find_timing_paths -path_delay $delay -slack_max $target -group_path_count 100000 -endpoint_path_count 1] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+          continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {$delay eq "max" || [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+          dict set names [$inst getName] 1
+        }
+      }
+    }
+  }
+  dict for {name master} $::recovered {
+    set cell [sta::find_instance $name]
+    set output [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    foreach pin $output {
+      if {[get_property $pin slew_max] > $recover_slew} {
+        dict set names $name 1
+      }
+    }
+  }
+  set count [take_back [dict keys $names] ::recovered]
+  read_parasitics $spef
+  puts "Route ECO: recovery pass $pass, $count cells back to their flavour"
+  if {!$count} {
+    break
+  }
+}
+puts "Route ECO: [dict size $::recovered] cells stay in RVT; [flavour_counts $block]"
+report_state "after recovery"
 
 # Slow the short paths down
 # Each pass takes the worst hold path to every failing endpoint and moves its data cells to RVT, the slowest flavour,
@@ -162,7 +280,9 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 }
 
 # Speed up the drivers of slow transitions
-# Each net with a pin over its slew limit gets its driver in SLVT, the strongest flavour, where hold allows.
+# Each net with a pin over the slew target, below the Liberty limit, gets its driver in SLVT, the strongest flavour,
+# where hold allows.
+set_max_transition $::env(HJE_ECO_SLEW_PS) [current_design]
 set swapped_slew 0
 with_output_to_variable slew_report {
   report_check_types -max_slew -violators -digits 3
