@@ -203,15 +203,22 @@ LAYOUT_SDC := $(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/interface.sdc
 LAYOUT_CORES := 7
 
 # Tree: LVT buffers, clock wires estimated on M5, SRAMs hung on the register tree, repair in the hook
+# The builder takes the root cell for the top buffers of every clock gate's own tree too. As BUFx16f it gave 1,108
+# such buffers for about nine registers each, put the gated registers 15 ps ahead of the free ones and, with the
+# 1,309 dummy loads that the builder adds for balance, most of the tree's power; BUFx8 and BUFx4 spread the
+# insertion wider than BUFx12.
 CTS_SETTINGS = SKIP_CTS_REPAIR_TIMING=1 SKIP_REPORT_METRICS=1 \
   PRE_CTS_TCL=$(CURDIR)/flow/cts_prepare.tcl POST_CTS_TCL=$(CURDIR)/flow/cts_repair.tcl \
   HJE_CTS_SDC="$(LAYOUT_SDC)" HJE_MACRO_CLOCK_BUFFER=BUFx12_ASAP7_75t_L \
   HJE_CLOCK_LEAF_REACH_UM=15 HJE_CLOCK_SLEW_PS=60 HJE_CLOCK_SPLIT_BUFFER=BUFx4_ASAP7_75t_L HJE_PORT_SKEW_TARGET_PS=15 \
   HJE_PORT_BRANCH_UM=40 \
+  HJE_BALANCE_TARGET_PS=20 HJE_BALANCE_STEP_PS=15 HJE_BALANCE_BUFFER=BUFx4_ASAP7_75t_L \
+  HJE_BRANCH_FAST_BUFFER=BUFx16f_ASAP7_75t_L \
   HJE_SCAN_EN_BIN_UM=12 HJE_SCAN_EN_FANOUT=24 HJE_SCAN_EN_LEAF_BUFFER=BUFx4_ASAP7_75t_R \
   HJE_SCAN_EN_REGION_UM=40 HJE_SCAN_EN_REGION_BUFFER=BUFx12_ASAP7_75t_R \
   CTS_ARGS="-sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 30 -repair_clock_nets \
-  -apply_ndr none -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}"
+  -apply_ndr none -dont_use_dummy_load -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}"
 
 # Hold margin in ps, the kit's time unit, for the repairs after the tree and at global route, and slew margin in
 # percent for the repair at global route
@@ -222,18 +229,25 @@ LAYOUT_SLEW_MARGIN ?= 15
 # a cell must keep to be slowed down, setup slack to reach, and hold slack that a cell must keep to be sped up.
 # HJE_ECO_CLOCK_SLEW_PS=55 would also copy the leaf buffer of clock pins over 55 ps at SS; it is off, because the
 # incremental detailed route after it stopped with DRT-1231 on untouched pins in both revisions of run R1.
-ECO_SETTINGS = HJE_CTS_SDC="$(LAYOUT_SDC)" HJE_ECO_HOLD_MARGIN=1 HJE_ECO_SETUP_RESERVE=15 \
-  HJE_ECO_SETUP_MARGIN=2 HJE_ECO_HOLD_RESERVE=10
+# The leakage recovery moves cells with the stated setup slack to RVT and takes back swaps that leave a path under
+# the floor, a register's hold under the hold target or an output slew over the limit given. Slew is repaired to
+# 300 ps, 20 ps inside the Liberty limit.
+ECO_SETTINGS = HJE_CTS_SDC="$(LAYOUT_SDC)" HJE_ECO_HOLD_MARGIN=6 HJE_ECO_SETUP_RESERVE=15 \
+  HJE_ECO_SETUP_MARGIN=2 HJE_ECO_HOLD_RESERVE=10 HJE_ECO_RECOVER_RESERVE=50 HJE_ECO_RECOVER_FLOOR=25 \
+  HJE_ECO_RECOVER_SLEW_PS=250 HJE_ECO_SLEW_PS=300
 # Filler without decap, because decap cells added after routing can break spacing to the wires
 layout = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk HJE_ROOT=$(CURDIR) \
   WORK_HOME=$(LAYOUT_HOME) FLOW_VARIANT=base NUM_CORES=$(LAYOUT_CORES) DONT_USE_CELLS="$(DONT_USE)" \
   HJE_RTL_DIR=$(RTL_DIR) HOLD_SLACK_MARGIN=$(LAYOUT_HOLD_MARGIN) SLEW_MARGIN=$(LAYOUT_SLEW_MARGIN) \
   FILL_CELLS="FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL"
 
-# Timing of one database in one mode, with propagated clocks: $(call layout_timing,STEM,MODE,DATABASE[,SPEF])
-layout_timing = $(layout) run RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=$(1)_$(2) \
-  HJE_REPORT_DB=$(3) HJE_REPORT_MODE=$(2) HJE_REPORT_SPEF=$(4) \
-  HJE_REPORT_SDC="$(CURDIR)/flow/propagated.sdc $(CURDIR)/constraints/$(2).sdc $(CURDIR)/constraints/interface.sdc"
+# Timing of one database in one mode at SS and at FF, each in a session of its own, with propagated clocks:
+# $(call layout_timing,STEM,MODE,DATABASE[,SPEF])
+layout_timing = for corner in slow fast; do \
+  $(layout) run RUN_SCRIPT=$(CURDIR)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=$(1)_$(2)_$$corner \
+  HJE_REPORT_DB=$(3) HJE_REPORT_MODE=$(2) HJE_REPORT_CORNER=$$corner HJE_REPORT_SPEF=$(4) \
+  HJE_REPORT_SDC="$(CURDIR)/flow/propagated.sdc $(CURDIR)/constraints/$(2).sdc $(CURDIR)/constraints/interface.sdc" \
+  || exit 1; done
 
 # Clock leaves of one database at one corner, as a table (scripts/probe_leaf_geometry.tcl):
 # make probe-leaf-geometry PROBE_DB=... PROBE_CORNER=slow|typical|fast [PROBE_SPEF=...] [PROBE_CLOCK_LAYER=M3] PROBE_OUT=...
@@ -250,9 +264,10 @@ tree_report = $(layout) run RUN_SCRIPT=$(CURDIR)/scripts/report_tree.tcl RUN_LOG
   HJE_TREE_SDC="$(CURDIR)/flow/propagated.sdc $(CURDIR)/constraints/func.sdc $(CURDIR)/constraints/interface.sdc"
 
 .PHONY: cts route final layout-import
-cts: $(LAYOUT_RESULTS)/4_timing.log
+cts: $(LAYOUT_RESULTS)/4_timing.log $(LAYOUT_RESULTS)/4_tree.log $(LAYOUT_RESULTS)/4_cells.log
 route: $(LAYOUT_RESULTS)/5_route.odb
-final: $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_RESULTS)/6_timing.log $(LAYOUT_RESULTS)/6_tree.log
+final: $(LAYOUT_RESULTS)/4_tree.log $(LAYOUT_RESULTS)/4_cells.log $(LAYOUT_RESULTS)/6_final.gds $(LAYOUT_RESULTS)/6_timing.log \
+  $(LAYOUT_RESULTS)/6_tree.log $(LAYOUT_RESULTS)/6_cells.log
 
 # Placed database set, copied from the placement's work area when missing or on request (make layout-import)
 # It names no prerequisite there, because the placement's chain would otherwise restart that work area whenever its
@@ -269,9 +284,14 @@ $(LAYOUT_RESULTS)/3_place.odb:
 	done
 	touch $@
 
-$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb flow/cts_prepare.tcl flow/scan_enable.tcl flow/cts_repair.tcl \
+$(LAYOUT_RESULTS)/4_cts.odb: $(LAYOUT_RESULTS)/3_place.odb flow/cts_prepare.tcl flow/scan_enable.tcl flow/cts_repair.tcl flow/clock_balance.tcl \
   $(LAYOUT_SDC)
 	$(layout) $(CTS_SETTINGS) do-4_1_cts do-4_cts
+
+$(LAYOUT_RESULTS)/4_tree.log: $(LAYOUT_RESULTS)/4_cts.odb scripts/report_tree.tcl flow/propagated.sdc $(LAYOUT_SDC)
+	$(call tree_report,4_tree,slow,$<)
+	$(call tree_report,4_tree,fast,$<)
+	touch $@
 
 $(LAYOUT_RESULTS)/4_timing.log: $(LAYOUT_RESULTS)/4_cts.odb scripts/report_timing.tcl flow/propagated.sdc \
   constraints/func.sdc constraints/shift.sdc constraints/interface.sdc
@@ -310,6 +330,17 @@ $(LAYOUT_RESULTS)/6_tree.log: $(LAYOUT_RESULTS)/6_final.odb scripts/report_tree.
 	$(call tree_report,6_tree,slow,$<,$(LAYOUT_RESULTS)/6_final.spef)
 	$(call tree_report,6_tree,typical,$<,$(LAYOUT_RESULTS)/6_final.spef)
 	$(call tree_report,6_tree,fast,$<,$(LAYOUT_RESULTS)/6_final.spef)
+	touch $@
+
+# Cells by kind, and hold cells by cause, after the tree and at the end
+cells_report = $(layout) NUM_CORES=1 run RUN_SCRIPT=$(CURDIR)/scripts/report_cells.tcl RUN_LOG_NAME_STEM=$(1) HJE_CELLS_DB=$(2)
+
+$(LAYOUT_RESULTS)/4_cells.log: $(LAYOUT_RESULTS)/4_cts.odb scripts/report_cells.tcl
+	$(call cells_report,4_cells,$<)
+	touch $@
+
+$(LAYOUT_RESULTS)/6_cells.log: $(LAYOUT_RESULTS)/6_final.odb scripts/report_cells.tcl
+	$(call cells_report,6_cells,$<)
 	touch $@
 
 $(LAYOUT_RESULTS)/6_timing.log: $(LAYOUT_RESULTS)/6_final.odb scripts/report_timing.tcl flow/propagated.sdc \
