@@ -102,7 +102,9 @@ proc flavour_counts {block} {
   return "[dict get $counts L] LVT, [dict get $counts R] RVT, [dict get $counts SL] SLVT"
 }
 puts "Route ECO: before recovery, [flavour_counts $block]"
-set recovered [dict create]
+
+# Judge every cell before the first swap, since each swap sends the next query through a timing update
+set candidates {}
 foreach inst [$block getInsts] {
   if {[$inst isFixed] || [drives_clock $inst]} {
     continue
@@ -128,11 +130,15 @@ foreach inst [$block getInsts] {
       incr outputs
     }
   }
-  if {!$keeps || !$outputs} {
-    continue
+  if {$keeps && $outputs} {
+    lappend candidates [list $inst $twin]
   }
+}
+set recovered [dict create]
+foreach entry $candidates {
+  lassign $entry inst twin
   dict set recovered [$inst getName] [[$inst getMaster] getName]
-  replace_cell $cell [lindex [get_lib_cells */[$twin getName]] 0]
+  replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells */[$twin getName]] 0]
 }
 read_parasitics $spef
 puts "Route ECO: [dict size $recovered] cells moved to RVT with $recover_reserve ps of setup slack or more"
