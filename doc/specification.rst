@@ -467,9 +467,13 @@ stays well inside the Liberty limit of 320 ps. Scan shift runs at 10 ns, so the 
 Clock tree
 ----------
 
-The ``clk`` tree is built by the flow's tree builder from LVT buffers (``BUFx16f`` at the root, ``BUFx12``,
-``BUFx8`` and ``BUFx4`` below), with sink clusters of up to 20 pins within 30 um and its wires estimated with M5's
-resistance and capacitance. The project's scripts around it do the following:
+The ``clk`` tree is built by the flow's tree builder from LVT buffers (``BUFx12`` at the root, ``BUFx12``,
+``BUFx8`` and ``BUFx4`` below), with sink clusters of up to 20 pins within 30 um, no dummy loads, and its wires
+estimated with M5's resistance and capacitance. The builder also gives every clock gate's own small tree top buffers
+of the root cell, about eight for each gate. With ``BUFx16f`` there, as up to release 1.1, the gated registers came
+about 15 ps ahead of the free ones, and those 1,108 buffers and the builder's 1,309 dummy loads drew much of the
+tree's power. ``BUFx8`` or ``BUFx4`` as the root cell spread the insertion wider than ``BUFx12``. The project's scripts
+around the builder do the following:
 
 - The 13 memories are taken off the clock net before the tree is built. Each then gets a ``BUFx12`` of its own at its
   clock pins, driven from the net above the nearest register leaf, so a memory is clocked with the registers rather
@@ -483,6 +487,11 @@ resistance and capacitance. The project's scripts around it do the following:
   routed slew exceeds the estimate by up to twice.
 - On every clock, the register pins of a net whose slew exceeds 60 ps are moved to a buffer of their own at their
   centre.
+- The register tree is then balanced on the estimate at SS (``flow/clock_balance.tcl``). The groups are the clock
+  gates with the registers behind them and the free leaves that drive only registers. A branch buffer with a leaf
+  whose latest register lies more than 20 ps after the mean of all registers becomes a ``BUFx16f``. A group whose
+  earliest register lies more than 20 ps ahead of the mean gets a ``BUFx4`` at its clock input, one per pass and up
+  to three passes, as long as its latest register stays within 20 ps after the mean with about 15 ps added.
 - Every clock net whose sinks are all clock buffers or clock gates (the trunk and the branches) is routed with twice
   the minimum spacing, at the default width, on M4 to M7, the layers that global route keeps for these nets. The
   tree's wire estimate assumes M5 at that width. Leaf nets, which drive registers or memories, keep the default

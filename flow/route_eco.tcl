@@ -158,7 +158,7 @@ proc take_back {names recovered_name} {
   return $count
 }
 set ::recovered $recovered
-for {set pass 1} {$pass <= 8} {incr pass} {
+for {set pass 1} {$pass <= 20} {incr pass} {
   set names [dict create]
   foreach {delay target} [list max $recover_floor min $recover_hold] {
     foreach path [find_timing_paths -path_delay $delay -slack_max $target -group_path_count 100000 -endpoint_path_count 1] {
