@@ -42,8 +42,8 @@ Clock tree, routing and GDS of revision A. For A2R, setup and hold are the flow'
 extraction, and DRC is the router's count after its last iteration. For A3 and A6, which stopped in or before detailed
 route, they are the repair's own figures with global-route parasitics, and DRC is the router's marker count. For A4, A5
 and from R1 on they come from ``scripts/report_timing.tcl`` with the flow's extraction read at each corner, after the
-repair on the routed database. From R1 on the last column counts the hold buffers of the repair at global route; the
-routed repair added none. Sign-off's figures for R1 and R2 are in their records. Overflow is that of global route. The
+repair on the routed database, and from R4 on one corner a session. From R1 on the last column counts the hold
+buffers of the repair at global route; the routed repair added none up to R4, and one delay cell in R4's B. Sign-off's figures for R1 and R2 are in their records. Overflow is that of global route. The
 last column counts hold buffers. Sign-off's figures for A4 and A5 are in their records.
 
 .. list-table::
@@ -122,6 +122,15 @@ last column counts hold buffers. Sign-off's figures for A4 and A5 are in their r
      - 0
      - 0
      - 820
+   * - R4 A
+     - df766e3 to 9c695a3
+     - GDS, sign-off of power, IR, slack, clocks and electrical only
+     - +26.8
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 283
 
 Revision B. For B6, overflow is that of global route, setup and hold are the repair's own figures at global route,
 DRC is the router's marker count, and the last column counts hold buffers. R1 is reported as in revision A's table:
@@ -193,6 +202,15 @@ DRC is the router's marker count, and the last column counts hold buffers. R1 is
      - 0
      - 0
      - 747 hold buffers
+   * - R4 B
+     - df766e3 to 9c695a3
+     - routed repair (stopped in the buffer repair's incremental route)
+     - 0 or better (two-corner repair session)
+     - 0
+     - 0 or better (two-corner repair session)
+     - 0
+     - 0
+     - 912 hold buffers
 
 The layout pictures are written by ``scripts/layout_picture.tcl`` and reduced to 60% and 64 colours with
 ImageMagick's ``convert``. The script opens the viewer itself, so it is run as ``xvfb-run -a openroad -no_init
@@ -215,3 +233,4 @@ Records:
    release-1.0
    r2-leaf-buffers
    release-1.1
+   r4-tree-power

@@ -17,6 +17,15 @@ again after one change in the tree stage (leaf buffers moved to their sinks). Re
 `runs/index.rst`. Figures through the macros rest on their typical-only Liberty, derated by 10%, so they are
 estimates.
 
+Release 1.2, which takes back power and area from the same netlist and balances the clock tree, is in progress and
+not signed off; release 1.1 stays the release. Its first run, R4 (commits `df766e3` to `9c695a3`,
+`runs/r4-tree-power.rst`), took revision A to GDS and through sign-off's power, IR, slack, clocks and electrical
+checks (all passed), and revision B through the repair on the routed database. Against 1.1, revision A has hold at FF
++6.0 ps in both modes (was +1.9), setup at SS +26.8 ps (was +22.9), 3,948 hold cells (was 4,857), 62,010 cells and
+11,427 um2 (was 63,952 and 11,755), SLVT 5.0% (was 9.1%), electrical slew 299.5 ps (was 301.8), a register
+insertion spread at SS of 63.2 ps (was 74.0) and logic power of 17.02 mW at the workload (was 17.9), of which clock
+5.56 mW (was 6.05). The spread (target 50 ps) and the logic power (target 16.1 mW) are not met yet.
+
 ## Targets and results
 
 Sign-off figures are those of run R2's sign-off S3 on the final databases of revisions A and B; the release run R3
@@ -77,23 +86,29 @@ Closed:
   RTL against both final netlists (same rates, probe latency 10). Each is seen to fail on a bad input in
   `tests/checks/` (`make check-bad-inputs`, `make scan-sim-bad-input`, `make compare-pins-bad-input`,
   `make views-bad-input`, `make bench-figures-bad-input`).
-- CI (`.ci/run`, which calls `make ci`) passed all six steps on a clean clone of commit b30c2fa with an empty HOME in
-  16 minutes (964 s), at the lowest priority beside the routing of run R3 (603 s alone on cb9fcb6).
+- CI (`.ci/run`, which calls `make ci`) passed all six steps on a clean clone of commit df766e3 with an empty HOME in
+  34 minutes (2,042 s), at the lowest priority beside the tree and global route of run R4 (964 s on b30c2fa beside
+  run R3, 603 s alone on cb9fcb6).
+- The byte differences between the global-route databases of runs R2 and R3: the stage, run twice from one tree
+  database, differs only in the order and numbering of the pin-access data that it stores for the cells, which
+  detailed routing works out again; every route guide, net and instance is equal (`runs/r4-tree-power.rst`).
 
 Open:
 
-- Hold at FF is met by 1.9 ps (A) and 0.6 ps (B), B's on the input port `s_axis_tdata[243]`. The flow's own report,
-  which loads SS and FF in one session, gives that path -3.1 ps in shift mode and at least +1.4 ps in func mode,
-  against sign-off's +0.6 ps in both. The likely cause, read from the source of the sign-off helper that sets the
-  port budgets and not measured: with two corners loaded it picks another reference register than with one. The
-  routed-database repair runs in such a two-corner session too. Electrical slew in B is 314.6 ps against 320.
+- In release 1.1, hold at FF is met by 1.9 ps (A) and 0.6 ps (B), B's on the input port `s_axis_tdata[243]`, and
+  electrical slew in B is 314.6 ps against 320. The flow's own report then gave that path -3.1 ps in shift mode,
+  because it read the constraints before the parasitics and so chose the port budgets' reference register on a tree
+  without wires. The report now times one corner a session with the constraints read last, as sign-off does, and
+  the repair sessions measure their reference register within 0.04 ps of each corner's mean; in run R4 the flow and
+  sign-off both give A's hold at FF as +6.0 ps.
 - Sign-off counts each memory's Liberty power and adds the 3.0 and 2.0 mW of the limits on top, so the workload
   power is 100.4 mW against the 50 to 55 mW planned, and the IR drop is checked at that power. The requirement reads
   as 3.0 and 2.0 mW for each memory, so the locked `power.macro_mw` may overstate it.
 - The gated registers of revision B still spread over 108.8 ps at SS (311.0 to 419.8 ps); the tree builder balances
   gated against free branches only coarsely. No sign-off item limits it.
-- The release run's global-route and final databases differ from run R2's in their bytes while every stage figure and
-  every sign-off item is equal; what differs was not looked for.
+- Release 1.2's targets in revision A: register insertion spread at SS 63.2 ps against 50 ps, logic power 17.02 mW
+  against 16.1 mW (`runs/r4-tree-power.rst` gives the causes). Revision B has not been taken past the repair on the
+  routed database with the changes of release 1.2, and neither revision has had a whole sign-off with them.
 
 ## Using the repository
 
@@ -110,6 +125,7 @@ ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3.
 | `make views-both` | Hand-off views of both revisions in `build/views` and `build/views_b`, each with a `MANIFEST` (`make views-a`, `make views-b` for one); `make views-check` reads one set back |
 | `make signoff` | Everything from a clean checkout: both revisions to GDS, their views, `signoff run` on `signoff/hje.toml` and `signoff/hje_b.toml`, and the project's own checks on both final databases; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, `SIGNOFF_ARGS=--release` is the release run |
 | `make scan-sim`, `make compare-pins`, `make bench-figures`, `make power-sources` | Scan shift simulation, pin comparison of the revisions, bench figures of the RTL and both final netlists, IR-drop feed points |
+| `make cts` | The tree stage of one revision with its timing (one corner a session), tree and cell reports (`4_timing_*`, `4_tree_*`, `4_cells.log`); `make final` adds the same at the end |
 | `make probe-leaf-geometry` | Per clock net driving registers: worst clock-pin slew, sinks and the driver's distance from their centre (`scripts/probe_leaf_geometry.tcl`); `scripts/probe_net_layers.py` gives a routed net's length per layer from a DEF |
 | `make check-bad-inputs`, `make views-bad-input`, `make compare-pins-bad-input`, `make scan-sim-bad-input`, `make bench-figures-bad-input` | Show each project check failing on its bad input |
 
