@@ -200,9 +200,17 @@ session; the port-register spread and the ``pclk`` means are sign-off's, over ev
    * - Worst register clock-pin slew at TT (limit 60 ps)
      - 54.7 ps
      - 47.2 ps
-   * - Power at the workload, TT (memories at their Liberty power plus the limits' 3.0 and 2.0 mW)
+   * - Power at the workload, TT (memories at their Liberty power plus the limits' 3.0 and 2.0 mW); the IR drop
+       below was analysed at this figure
      - 100.4 mW
      - 100.4 mW
+   * - Of that, the memories: Liberty power, and the limits' 3.0 mW for each ``fakeram_256x64`` and 2.0 mW for each
+       ``fakeregfile_128x64``
+     - 82.5 mW: 47.5 and 35.0 mW
+     - within 0.1 mW of A
+   * - Of that, the logic: clock, sequential, combinational (leakage included)
+     - 17.9 mW: 6.05, 8.55 and 3.33 mW
+     - within 0.1 mW of A
    * - Static IR drop of the block's own grid, VDD / VSS
      - 1.88% (13.2 mV) / 2.70% (18.9 mV)
      - 1.61% (11.3 mV) / 2.87% (20.1 mV)
