@@ -5,7 +5,10 @@ Run R4 takes both revisions from the same synthesized netlist and the same place
 changed tree stage and a changed repair on the routed database, to GDS, views and sign-off. It is one ``make signoff
 SIGNOFF_ARGS=--record`` of commit df766e3, started on 2026-12-22 at 16:02 in a checkout whose ``build/`` held only
 the placements of the same commit (made at 14:58 by ``make places``). Both revisions ran side by side at 7 threads
-each on 15 cores. The synthesized netlist ``1_2_yosys.v`` has SHA-256 ``bc161ffc...60eecfd8``; synthesis, floorplan
+each on 15 cores. Two commits changed ``flow/route_eco.tcl`` while detailed routing ran, before the repair on the
+routed database started (7ef7c4e judges every cell before the first swap, 9c695a3 allows up to 20 take-back
+passes), so that stage ran with the script of 9c695a3. The run was stopped at 20:03, before B's end and before the
+views and sign-off; revision A's sign-off checks below ran on their own. The synthesized netlist ``1_2_yosys.v`` has SHA-256 ``bc161ffc...60eecfd8``; synthesis, floorplan
 and placement scripts and their inputs are those of release 1.1 (commit 77fa321), unchanged since.
 
 What release 1.1 spent
@@ -376,8 +379,9 @@ Revision B at the end of the session
 ------------------------------------
 
 Revision B's repair on the routed database ended clean (above), and its buffer repair inserted one delay cell and
-rerouted its two nets. The run was stopped in that incremental route, so B has no final database, final reports or
-sign-off from R4.
+routed its two nets again. That incremental detailed route runs the router's first pass over the whole block, and
+after 13 minutes it stood at 60% with 817 markers when the run was stopped, so B has no final database, final
+reports or sign-off from R4.
 
 Targets of release 1.2, after R4
 --------------------------------
