@@ -1,5 +1,5 @@
 Run R4: tree balance, power and area recovery
-============================================
+=============================================
 
 Run R4 takes both revisions from the same synthesized netlist and the same placements as release 1.1 through a
 changed tree stage and a changed repair on the routed database, to GDS, views and sign-off. It is one ``make signoff
