@@ -86,9 +86,9 @@ Closed:
   RTL against both final netlists (same rates, probe latency 10). Each is seen to fail on a bad input in
   `tests/checks/` (`make check-bad-inputs`, `make scan-sim-bad-input`, `make compare-pins-bad-input`,
   `make views-bad-input`, `make bench-figures-bad-input`).
-- CI (`.ci/run`, which calls `make ci`) passed all six steps on a clean clone of commit df766e3 with an empty HOME in
-  34 minutes (2,042 s), at the lowest priority beside the tree and global route of run R4 (964 s on b30c2fa beside
-  run R3, 603 s alone on cb9fcb6).
+- CI (`.ci/run`, which calls `make ci`) passed all six steps on a clean clone of commit 2fb40e1 with an empty HOME in
+  20 minutes (1,196 s), alone on this machine, which places about twice as slowly as the one of run R2 (603 s alone
+  on cb9fcb6 there); on df766e3, beside run R4, it took 2,042 s.
 - The byte differences between the global-route databases of runs R2 and R3: the stage, run twice from one tree
   database, differs only in the order and numbering of the pin-access data that it stores for the cells, which
   detailed routing works out again; every route guide, net and instance is equal (`runs/r4-tree-power.rst`).
