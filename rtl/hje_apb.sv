@@ -39,7 +39,6 @@ module hje_apb (
   logic        transfer;
   logic        start;
   logic        refuse;
-  logic        abort;
   logic        finish;
   logic        complete;
 
@@ -71,14 +70,14 @@ module hje_apb (
   assign start = transfer & core_running;
   assign refuse = transfer & ~core_running;
 
-  // End a pending request
-  assign abort = (state == STATE_REQUEST) & ~core_running;
-  assign finish = (state == STATE_REQUEST) & core_running & ack_sync;
-  assign complete = refuse | abort | finish;
+  // End a forwarded request only on its acknowledge. The core answers it with an error while it is in reset, so the
+  // outcome is decided in one place.
+  assign finish = (state == STATE_REQUEST) & ack_sync;
+  assign complete = refuse | finish;
 
-  // Sequence the request handshake. A request dropped by a reset may still be acknowledged by a core that leaves its
-  // reset late, but that acknowledge falls within a few clk cycles of the request falling, well inside one pclk cycle, so it is
-  // gone before the next request can sample it.
+  // Sequence the request handshake. A request dropped by an APB reset may still be acknowledged, but that acknowledge
+  // falls within a few clk cycles of the request falling, well inside the two pclk cycles of the reset synchronizer, so
+  // it is gone before the next request can sample it.
   always_ff @(posedge pclk) begin
     if (!preset_n) begin
       state <= STATE_RELEASE;
@@ -92,7 +91,7 @@ module hje_apb (
           end
         end
         STATE_REQUEST: begin
-          if (abort | finish) begin
+          if (finish) begin
             state <= STATE_RELEASE;
             apb_req <= 1'b0;
           end
@@ -133,7 +132,7 @@ module hje_apb (
     if (!preset_n) begin
       pslverr <= 1'b0;
     end else begin
-      pslverr <= refuse | abort | (finish & regs_error);
+      pslverr <= refuse | (finish & regs_error);
     end
   end
 

@@ -45,6 +45,7 @@ module hje_regs (
   logic        request_sync;
   logic        capture;
   logic        access_pending;
+  logic        access_refused;
 
   // Captured access
   logic [11:0] access_addr;
@@ -90,28 +91,27 @@ module hje_regs (
   // Take each request once
   assign capture = request_sync & ~access_pending & ~regs_ack;
 
-  // Capture the held request
+  // Capture the held request and whether the core is in reset. This one flop decides the outcome of the access, so
+  // the write and the error flag that the completer returns always agree.
   always_ff @(posedge clk) begin
     if (capture) begin
       access_addr <= apb_addr;
       access_write <= apb_write;
       access_wdata <= apb_wdata;
       access_strb <= apb_strb;
+      access_refused <= ~rst_n;
     end
   end
 
-  // Sequence capture, access and acknowledge
+  // Sequence capture, access and acknowledge. The core reset leaves these two flops alone, so a request is answered
+  // exactly once whatever a core reset does around it. They clear themselves within three cycles of apb_req falling,
+  // which the APB reset holds low.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      access_pending <= 1'b0;
+    access_pending <= capture;
+    if (access_pending) begin
+      regs_ack <= 1'b1;
+    end else if (!request_sync) begin
       regs_ack <= 1'b0;
-    end else begin
-      access_pending <= capture;
-      if (access_pending) begin
-        regs_ack <= 1'b1;
-      end else if (!request_sync) begin
-        regs_ack <= 1'b0;
-      end
     end
   end
 
@@ -133,7 +133,8 @@ module hje_regs (
   assign read_only_hit = hit_status | hit_error_cause | hit_build_tuples | hit_probe_tuples | hit_matches;
   assign mapped = read_only_hit | hit_ctrl | hit_int_status | hit_int_enable | hit_h3;
   assign h3_open = ~ctrl_enable & ((phase == PHASE_INIT) | (phase == PHASE_IDLE));
-  assign access_error = misaligned | ~mapped | (access_write & read_only_hit) | (access_write & hit_h3 & ~h3_open);
+  assign access_error = access_refused | misaligned | ~mapped | (access_write & read_only_hit) |
+                        (access_write & hit_h3 & ~h3_open);
   assign write_accept = access_pending & access_write & ~access_error;
 
   // Expand byte strobes
