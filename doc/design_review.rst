@@ -156,3 +156,15 @@ concrete failing case showed it. A second review of the plan added R5-1 and R5-2
      - The check compares each lane's tuple count and a CRC-32 of its valid keys in arrival order.
      - A run with exactly this case, expecting ``ERROR`` with cause MISMATCH and no result beat but the closing beat.
      - RTL, synthesized and both final netlists (run R2): pass (errors run, partition 2). Seen to fail on the RTL with a key sum in place of the CRC
+   * - DR-15 Core reset around an APB access
+     - ``rst_n`` falls 0.2 ns after the completer forwards a write of ``H3_COL`` and rises 8.7 ns later. The completer's
+       copy of the core reset state ends the write with ``PSLVERR``, while the register block, whose handshake the
+       reset cleared, takes the request still raised at the release and performs the write. Such a request could
+       also be performed twice.
+     - Serious
+     - The completer ends a forwarded access only on the acknowledge and refuses at once only an access that starts
+       while its copy shows the core in reset. The register block's handshake flip-flops take no core reset, and a
+       flip-flop captured with the request records whether the core is in reset, which alone decides the outcome
+       (commit a2969bd).
+     - Bench runs of core resets around APB accesses (new runs in tb/run.sh)
+     - Present in the RTL of run R2. Fixed at commit a2969bd, where the bench's 12 existing runs pass on the RTL

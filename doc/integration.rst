@@ -46,7 +46,8 @@ SHA-256 of each. ``make views-check`` reads every view back in a session of its 
 
 The models are written without the driving cells of ``constraints/interface.sdc``, because the chip times its own
 drivers and a driving cell on the clock port would be counted into every arc. With those ideal inputs the block's own
-input hold paths read about 16 ps worse than in sign-off, which keeps the drivers.
+input hold paths read worse than in sign-off, which keeps the drivers. On the views of run A4 the difference was about
+16 ps.
 
 The port budgets count from the registers' mean clock arrival. Each SDC gives that arrival as ``-reference_pin`` of
 one register of the final netlist whose arrival at that corner is nearest the mean, as the view writer measured it on
@@ -79,25 +80,29 @@ Outline and pins
      - M4 on the west and east edges, M5 on the north and south edges
      - the same
 
-West and east pins lie in the lower 85% of their edges, in lane order with lane 0 southmost. The APB pins and ``irq``
-are centred on the north edge at x about 77 um. The clocks, resets, ``scan_en`` and the 50 scan chains are on the
-south edge. Revision B keeps every west, east and south pin at the same position, on the same layer and in the same
-order, and its APB pins and ``irq`` follow the lowered north edge in the same order and at the same x. ``make
-compare-pins`` compares the two final databases pin by pin.
+West and east pins lie in the lower 85% of revision A's edges, in lane order with lane 0 southmost. The APB pins and
+``irq`` are centred on the north edge, and ``clk`` lies on the south edge, both at x 77.6 um. ``pclk``, the resets,
+``scan_en`` and the ``pclk`` chain's scan pins sit beside ``clk``, and the scan pins of the 49 ``clk`` chains are spread
+over the rest of the south edge, under the south bank row too. Revision B keeps every west, east and south pin at the
+same position, on the same layer and in the same order, and its APB pins and ``irq`` follow the lowered north edge in
+the same order and at the same x. ``make compare-pins`` compares the two final databases pin by pin.
 
 Clocks and resets
 -----------------
 
-Drive ``clk`` at 1.0 GHz and ``pclk`` at 100 MHz from unrelated sources. The block times ``clk`` from its own pin, so
-the chip's clock tree must bring ``clk`` to the south pin at x about 77 um with the latency you plan for the
-neighbouring blocks. Both revisions have their own tree, so their insertion delays differ a little (see "Measured
-in run R2"). The views' constraints of each revision give its measured reference registers. The port budgets count from
-the mean clock arrival at the block's registers, not from the pin.
+Drive ``clk`` at 1.0 GHz and ``pclk`` at 100 MHz from unrelated sources. In functional mode ``clk`` must run at least
+four times as fast as ``pclk``, because after an APB reset the completer relies on the acknowledge of a dropped request
+falling before it takes the next access. The block times ``clk`` from its own pin, so the chip's clock tree must bring
+``clk`` to that pin with the latency you plan for the neighbouring blocks. Both revisions have their own tree, so their
+insertion delays differ a little (see "Measured in run R2"). The views' constraints of each revision give its measured
+reference registers. The port budgets count from the mean clock arrival at the block's registers, not from the pin.
 
-``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Either may be asserted and released at any
-time relative to either clock. Each reaches only its own two-flop synchronizer, and the synchronized reset clears the
-port handshake flip-flops at once, so no port accepts a transfer while the logic behind it is in reset. A reset of
-one domain alone is allowed in mid-traffic, as described in :doc:`interface`.
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Either may be asserted and released at any time
+relative to either clock. Each reaches only its own two-flop synchronizer, and the synchronized reset clears the port
+handshake flip-flops at once, so no port accepts a transfer while the logic behind it is in reset. A reset of one domain
+alone is allowed in mid-traffic, as described in :doc:`interface`. Keep ``clk`` running while ``presetn`` is asserted,
+because the register block's handshake flip-flops have no reset and clear only on ``clk`` edges after the APB reset has
+dropped the request.
 
 Port budgets
 ------------
@@ -123,12 +128,13 @@ Port budgets
      - 5 ns, both directions
      - 4 fF
 
-Every output leaves a flip-flop and every input is captured at the port, except the handshake inputs
-``s_axis_tvalid``, ``s_axis_tlast`` and ``m_axis_tready``, which also pass a few gates to their own interface's
-handshake flip-flops. The budgets assume that each input is driven with the strength of ``BUFx2_ASAP7_75t_R`` or
-more, that the decompressor abuts the west edge, and that the aggregation block's inputs across the channel on the
-east add no more than 10 fF. The port registers of each edge are clocked within 50 ps of the mean at every corner, so
-the budgets hold for the chip's clock at the block's pin plus the insertion delay below.
+Every output leaves a flip-flop and every input is captured at the port, except the handshake inputs ``s_axis_tvalid``,
+``s_axis_tlast`` and ``m_axis_tready``, which also pass a few gates to their own interface's handshake flip-flops. The
+block is timed with each input driven by ``BUFx2_ASAP7_75t_R``. A stronger driver reduces the hold margin at the inputs,
+so it needs a flat check of hold at the block's input ports. The budgets also assume that the decompressor abuts the
+west edge, and that the aggregation block's inputs across the channel on the east add no more than 10 fF. The port
+registers of each edge are clocked within 50 ps of the mean at every corner, so the budgets hold for the chip's clock at
+the block's pin plus the insertion delay below.
 
 Scan
 ----
@@ -221,7 +227,6 @@ Known limits
 - Figures through the memories rest on their typical-only Liberty, derated by 10%, and are estimates.
 - Both revisions end SIGNOFF PASS in release 1.1 (commit 77fa321), where release 1.0 had 8 (A) and 9 (B) clock pins over the 60 ps
   clock-pin slew limit at TT.
-- Hold at FF is met by 1.9 ps (A) and 0.6 ps (B); B's worst hold path starts at the input port ``s_axis_tdata[243]``.
-  Inside a chip the block's hold can read a few ps worse than alone, so the chip's timing should check hold at the
-  block's input ports flat.
+- In run R2, hold at FF is met by 1.9 ps (A) and 0.6 ps (B), and B's worst hold path starts at the input port
+  ``s_axis_tdata[243]``. Inside a chip the block's hold can read a few ps worse than alone (see Port budgets).
 - The IR-drop analysis assumes the bump grid above. A different bump grid needs a new analysis.

@@ -169,7 +169,10 @@ Each 64-bit lane of ``s_axis_tdata`` holds one tuple.
 
 A lane is valid when all eight of its ``s_axis_tkeep`` bits are set, and empty when all eight are clear. A group that is
 partly set is error cause KEEP. The tuples of a beat are taken in lane order, lane 0 first, and empty lanes may sit
-anywhere in the beat. A beat with ``s_axis_tlast`` ends a pass and may carry zero to four tuples.
+anywhere in the beat. A beat with ``s_axis_tlast`` ends a pass. Any beat may carry zero to four tuples.
+
+A lane with a partly set group is not a tuple. It is not stored, not counted in ``BUILD_TUPLES``, ``PROBE_TUPLES`` or
+the closing beat, and not taken into the pass check.
 
 A partition is three passes in this order: the build side (pass 1), the same build side again (pass 2), and the probe
 side. Pass 2 must carry the same tuples as pass 1 in the same beats, lanes and order. The engine checks this for each lane
@@ -215,11 +218,14 @@ The engine moves through these phases. ``STATUS.PHASE`` shows the current one.
      - What you see
    * - 0
      - INIT
-     - After a core reset the count memories are cleared in 128 cycles. ``s_axis_tready`` is low.
+     - After a core reset the count memories are cleared in 128 cycles. ``s_axis_tready`` is low. INIT ends at the
+       134th ``clk`` edge after ``rst_n`` rises, so ``s_axis_tready`` can rise at the 135th, 133 cycles after the
+       synchronized reset releases.
    * - 1
      - IDLE
-     - ``s_axis_tready`` equals ``CTRL.ENABLE``. The first beat taken starts a partition, clears ``ERROR_CAUSE`` and the
-       three tuple counters, and moves to HIST.
+     - ``s_axis_tready`` follows ``CTRL.ENABLE`` one cycle later. The first beat taken starts a partition, clears
+       ``ERROR_CAUSE`` and the three tuple counters, and moves to HIST. A partition whose first beat is taken in the
+       cycle after ``CTRL.ENABLE`` is cleared pauses ``s_axis_tready`` for one cycle after that beat.
    * - 2
      - HIST
      - Build pass 1 at four tuples per cycle. ``s_axis_tready`` falls right after the beat with ``s_axis_tlast``.
@@ -236,7 +242,7 @@ The engine moves through these phases. ``STATUS.PHASE`` shows the current one.
    * - 6
      - PROBE
      - One probe key per cycle. A beat is taken only when its first key can start at the next edge, so a full beat is
-       taken every four cycles at full rate.
+       taken every four cycles at full rate. A beat of v valid keys takes max(v, 2) cycles.
    * - 7
      - END
      - The closing beat is sent. When it is transferred ``INT_STATUS.DONE`` is set and the engine returns to IDLE.
@@ -276,11 +282,18 @@ Errors
      - KEEP
      - A beat of any pass has a partly set ``s_axis_tkeep`` group.
 
-When a cause is found, its bit is set in ``ERROR_CAUSE`` and ``INT_STATUS.ERROR`` is set. The engine then drops the rest
-of the partition. It keeps taking beats at full rate until the probe side's beat with ``s_axis_tlast``, moving through
-the phases as usual, sends no result for any probe tuple taken after the error was found, and ends with the closing beat
-and ``INT_STATUS.DONE``. A partition whose error is found in a build pass therefore sends only the closing beat. Results
-of probe tuples taken before a KEEP error on the probe side may already have left.
+When a cause is found, its bit is set in ``ERROR_CAUSE`` and ``INT_STATUS.ERROR`` is set. Every cause found sets its
+bit, also after the first. The engine then drops the rest of the partition. It keeps taking beats at full rate until
+the probe side's beat with ``s_axis_tlast``, moving through the phases as usual, sends no result for any probe tuple
+taken after the error was found, and ends with the closing beat and ``INT_STATUS.DONE``. A partition whose error is
+found in a build pass therefore sends only the closing beat.
+
+After the beat in which the error is found, ``s_axis_tready`` can stay low for up to two cycles, and on the probe side
+also while keys issued before that beat send further matches. PREFIX and DRAIN then end sooner, and probe beats are
+taken one a cycle.
+
+On the probe side a partly set group is found when the keys of the beats before it have issued. The results of all
+probe tuples of those beats leave, and none of its own beat or a later one.
 
 Shared resources
 ~~~~~~~~~~~~~~~~
@@ -303,8 +316,10 @@ Shared resources
      - All its entries are compared. The key takes one extra cycle for each further eight entries.
    * - An ``H3_COL`` write while ``CTRL.ENABLE`` is 1, or in any phase but INIT or IDLE
      - Ends with ``PSLVERR``. The matrix is unchanged.
-   * - An APB access while the core is in reset
-     - Ends with ``PSLVERR``. A read returns 0 and a write has no effect.
+   * - An APB access and a core reset
+     - An access that reaches the core while it is in reset ends with ``PSLVERR`` and has no effect. An access that
+       the core performed before the reset ends OKAY, even when the reset follows at once. The reset then undoes a
+       write to a register that resets, such as CTRL, and a written ``H3_COL`` keeps its value.
 
 Registers
 ---------
@@ -353,7 +368,7 @@ The registers are 32 bits wide at word-aligned offsets of ``paddr``. Bits not li
    * - 0x018
      - PROBE_TUPLES
      - RO
-     - [31:0] probe tuples taken
+     - [31:0] probe tuples, counted when their beat starts to issue, so exact once the closing beat is sent
      - 0
    * - 0x01C
      - MATCHES
@@ -375,13 +390,14 @@ a partition to its closing beat, because the engine cannot leave IDLE with ``CTR
 high while any bit of ``INT_STATUS & INT_ENABLE`` is set. Writing 1 to a bit of ``INT_STATUS`` clears it, and a bit set
 and cleared in the same cycle stays set.
 
-A transfer ends with ``PSLVERR`` and has no effect when:
+Every transfer that completes ends either OKAY with its effect or with ``PSLVERR``, no effect and read data 0. It
+ends with ``PSLVERR`` when:
 
 * ``paddr[1:0]`` is not zero,
-* the offset is not in the table (a read returns 0),
+* the offset is not in the table,
 * it writes a read-only register,
 * it writes ``H3_COL`` outside the rule above,
-* the core is in reset.
+* it reaches the core while the core is in reset.
 
 ``pstrb`` gives byte enables on writes to CTRL, INT_STATUS, INT_ENABLE and H3_COL. Reads have no side effects.
 
@@ -389,8 +405,11 @@ APB timing
 ~~~~~~~~~~
 
 The completer starts a transfer when it sees ``psel`` and ``penable`` high, so a transfer whose setup phase fell in the
-completer's last reset cycle still completes. Each access crosses to the core clock and back, and ``pready`` rises after
-about three ``pclk`` cycles. ``pready`` is high for one cycle with ``pslverr`` and ``prdata``.
+completer's last reset cycle still completes. Each access crosses to the core clock and back. At the rated clocks
+``pready`` rises three ``pclk`` cycles after the edge at which the completer first samples ``psel`` and ``penable``
+high, or four when the setup phase falls in the cycle right after the previous transfer. While the completer sees the
+core in reset it refuses an access without crossing, and ``pready`` rises at that first edge. ``pready`` is high for
+one cycle with ``pslverr`` and ``prdata``.
 
 Resets
 ------
@@ -406,8 +425,10 @@ Each clock has its own reset, asserted asynchronously and released through a two
    * - ``rst_n`` alone
      - ``s_axis_tready`` and ``m_axis_tvalid`` fall at once, and no beat is taken in the cycle in which ``rst_n`` falls.
        The partition in progress is lost. CTRL, INT_STATUS, INT_ENABLE, ERROR_CAUSE and the counters reset, and
-       ``H3_COL`` keeps its value. APB accesses end with ``PSLVERR`` until the core leaves reset. After release the
-       engine runs INIT and waits in IDLE for ``CTRL.ENABLE``.
+       ``H3_COL`` keeps its value. APB accesses that reach the core during the reset end with ``PSLVERR``. The
+       completer learns of the release through a two-flop synchronizer, so an access that it takes at one of the first
+       three ``pclk`` edges after ``rst_n`` rises can still end with ``PSLVERR``. After release the engine runs INIT
+       and waits in IDLE for ``CTRL.ENABLE``.
    * - ``presetn`` alone
      - ``pready`` falls at once. The core keeps running. An access in flight when ``presetn`` falls may or may not take
        effect. ``irq`` is low during the reset and follows ``INT_STATUS & INT_ENABLE`` again a few ``pclk`` cycles after
@@ -420,8 +441,8 @@ once, and ``m_axis_tlast``, ``m_axis_tkeep``, ``pslverr`` and ``irq`` at the fir
 logic behind them drives a beat or a response. ``m_axis_tdata`` and ``prdata`` have no reset.
 
 An access in the first cycle after a reset ends is handled normally. On ``s_axis`` it is not taken, because
-``s_axis_tready`` stays low through INIT. On APB the transfer completes, with ``PSLVERR`` while the core is still in
-reset. ``m_axis_tvalid`` stays low until a result exists.
+``s_axis_tready`` stays low through INIT. On APB the transfer completes, after ``rst_n`` with ``PSLVERR`` as given in
+the table above and after ``presetn`` with the usual response. ``m_axis_tvalid`` stays low until a result exists.
 
 Scan
 ----

@@ -405,12 +405,19 @@ through their asynchronous reset pins. They are ``DFFASRHQNx1`` cells and sit of
 soon as the reset pin falls, no beat or access is taken at the next edge. The other port outputs (``m_axis_tlast``,
 ``m_axis_tkeep``, ``pslverr`` and ``irq``) and all control state reset synchronously. Data-path registers have no reset.
 
+The register block's two handshake flip-flops (``access_pending`` and ``regs_ack`` in ``hje_regs``) are the exception
+among the control state. They take no reset, so a request is taken and answered exactly once whatever a core reset does
+around it. They clear themselves within three ``clk`` cycles of the request falling, which the APB reset holds low. With
+each request the register block captures whether the core is in reset (``access_refused``). A refused access writes
+nothing and returns 0 with the error flag.
+
 The APB completer starts a transfer on ``psel`` and ``penable`` alone, without tracking the setup phase. An access whose
 setup phase fell in the completer's last reset cycle therefore still completes.
 
 A reset of the core alone returns it to INIT and loses the partition in progress, while the H3 matrix keeps its value.
-APB accesses meanwhile end with ``PSLVERR``. A reset of the APB side alone leaves the core running, and ``irq`` follows
-the core's interrupt state again a few ``pclk`` cycles after release. :doc:`interface` gives the outcome at each port.
+An APB access that the register block takes during the reset ends with ``PSLVERR`` and has no effect. A reset of the APB
+side alone leaves the core running, and ``irq`` follows the core's interrupt state again a few ``pclk`` cycles after
+release. :doc:`interface` gives the outcome at each port.
 
 Clock-domain crossings
 ----------------------
@@ -429,18 +436,22 @@ All crossings are between ``clk`` and ``pclk`` and use the two-flop synchronizer
      - Synchronized. Address, write flag, write data and strobes are held stable while the request is up.
    * - Access acknowledge
      - ``clk`` to ``pclk``
-     - Synchronized. Read data and the error flag are held stable while the acknowledge is up.
+     - Synchronized. Read data and the error flag are loaded at the edge that raises the acknowledge and held stable
+       while it is up. A forwarded access ends only on the acknowledge.
    * - Core reset state
      - ``clk`` to ``pclk``
-     - Synchronized. While it is set, a new or pending access ends with ``PSLVERR``.
+     - Synchronized. While it shows a reset, the completer refuses a new access at once with ``PSLVERR`` and raises no
+       request. The core decides the outcome of a forwarded access.
    * - Interrupt
      - ``clk`` to ``pclk``
      - Synchronized, then driven on ``irq`` from a ``pclk`` flip-flop.
 
 The handshake has four phases, and one access completes before the next one starts. The last H3 write is therefore in
-the core before a following write of ``CTRL.ENABLE``, and before the first hash that uses it. The held signals are not
-timed as synchronous paths. Each of them is bounded by a maximum-delay constraint with its written reason, and no path
-is cut by a blanket false path.
+the core before a following write of ``CTRL.ENABLE``, and before the first hash that uses it. After an APB reset the
+completer waits for its copy of the acknowledge to fall before it takes an access. An acknowledge to a request that the
+reset dropped falls within a few ``clk`` cycles of the request, before the completer leaves its reset, as long as the
+clocks keep the ratio that :doc:`integration` requires. The held signals are not timed as synchronous paths. Each of
+them is bounded by a maximum-delay constraint with its written reason, and no path is cut by a blanket false path.
 
 Test structures
 ---------------
@@ -499,8 +510,9 @@ around the builder do the following:
   because its junctions with vias and pin segments break the kit's rect-only rule.
 
 The ``pclk`` tree is small. The APB reset synchronizer is placed at the centre of the APB registers, under the north
-edge, because every register it resets sits there. Its raw reset input crosses the die from the ``presetn`` pin
-instead, which is timed against the 10 ns ``pclk`` only.
+edge, because every register it resets sits there. Its raw reset input crosses the die from the ``presetn`` pin instead.
+The constraints bound the paths from ``rst_n`` and ``presetn`` to their synchronizers to 1 ns from the pin with a
+maximum-delay constraint, and check no hold on them.
 
 The project's tree report (``scripts/report_tree.tcl``, run at SS, TT and FF on the final database) gives the
 insertion delay of every register, its spread for free and gated registers, and the port registers of each edge
@@ -647,10 +659,13 @@ grow, it grows west into the center region.
 Pins
 ~~~~
 
-West and east pins lie in the lower 85% of their edges, in lane order, so that revision B keeps them in place. The APB
-pins and ``irq`` are centred at x about 75 on the north edge, above the APB logic and clear of the north bank row.
-``clk`` is at x about 75 on the south edge, so the clock root enters between the lane bands and the bank field. The
-other south pins lie west of the bank field, clear of the south bank row. West and east pins are on M4, north and south
+West and east pins lie in the lower 85% of revision A's edges, in lane order, so that revision B keeps them in place.
+The APB pins and ``irq`` are centred on the north edge above the APB logic, clear of the north bank row. ``clk`` lies on
+the south edge below them, so the clock root enters between the lane bands and the bank field. Both are at x 77.6 um,
+five sixteenths of the die width. ``pclk``, the resets, ``scan_en`` and the ``pclk`` chain's scan pins sit beside
+``clk`` at a pitch of 0.768 um. The scan pins of the 49 ``clk`` chains are spread in chain order over the rest of the
+south edge, chains 0 to 14 west of this group and 15 to 48 east of it. A chain's two pins are 0.768 um apart and the
+chains 4.75 um apart, and 47 of the pins lie under the south bank row. West and east pins are on M4, north and south
 pins on M5, with a track pitch of 0.048 um on both layers.
 
 .. list-table::
@@ -660,28 +675,33 @@ pins on M5, with a track pitch of 0.048 um on both layers.
    * - Edge
      - Ports
      - Pins
-     - Span (revision A, estimate)
-     - Mean pitch
+     - Span (um)
+     - Pitch
    * - West
      - ``s_axis``, 4 x (64 + 8) + 3
      - 291
-     - lower 85%, 127.5 um
-     - 0.44 um
+     - y 0.2 to 131.7
+     - 0.45 um
    * - East
      - ``m_axis``, 128 + 16 + 3
      - 147
-     - lower 85%, 127.5 um
-     - 0.87 um
+     - y 0.4 to 131.5
+     - 0.90 um
    * - North
      - APB4 and ``irq``
      - 86
-     - within x 45 to 105, 60 um
-     - 0.70 um
+     - x 61.3 to 93.9
+     - 0.384 um
    * - South
-     - clocks, resets, ``scan_en``, 2 x 50 scan
-     - 105
-     - within x 4 to 105, 101 um
-     - 0.96 um
+     - ``clk``, ``pclk``, resets, ``scan_en``, scan of the ``pclk`` chain
+     - 7
+     - x 75.3 to 79.9
+     - 0.768 um
+   * - South
+     - scan of the 49 ``clk`` chains
+     - 98
+     - x 6.0 to 73.3 and 84.9 to 242.4
+     - 4.75 um a chain
 
 Signals route on M1 to M7. M8 and M9 carry power only.
 
@@ -871,8 +891,18 @@ Second-pass check (R5-2)
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6830a87, and the files in ``rtl/`` have not changed since. The first full layout pass
-called for one last change: the small register arrays are declared packed and ``m_axis_tkeep`` is driven from one
-register, so that synthesis keeps every flip-flop under its RTL name and the final netlist can be compared with the
-RTL register by register. The behaviour at the ports is unchanged. From now on, a change to the RTL needs a reason from
-a report, a review or a failing test, and is listed in this section with that reason.
+The RTL was frozen at commit 6830a87, which made the one last change that the first full layout pass called for: the
+small register arrays are declared packed and ``m_axis_tkeep`` is driven from one register, so that synthesis keeps
+every flip-flop under its RTL name and the final netlist can be compared with the RTL register by register. The
+behaviour at the ports is unchanged. Since the freeze, a change to the RTL needs a reason from a report, a review or a
+failing test, and is listed in this section with that reason. Release 1.1 (commit 77fa321) was built before the change
+below.
+
+APB handshake (commit a2969bd)
+   The completer ended a forwarded access with ``PSLVERR`` as soon as its synchronized copy of the core reset state
+   showed a reset, while the core reset cleared the register block's side of the handshake. The two sides judged one
+   access from two views of one reset. A write next to a short core reset could end with ``PSLVERR`` and still take
+   effect, and a request still raised at the release could be performed twice. The completer now ends a forwarded
+   access only on the acknowledge, the register block's handshake flip-flops take no core reset, and the core records
+   with each request whether it is in reset. The core alone decides the outcome, and the completer still refuses an
+   access at once while its copy shows the core in reset.
