@@ -3,6 +3,8 @@ Design review
 
 Before design work started, the plan was reviewed against the requirements alone. A fault was recorded only when a
 concrete failing case showed it. A second review of the plan added R5-1 and R5-2.
+DR-15 was found after release 1.1 by simulations of core resets around APB accesses, and changed the RTL (see the
+specification's section on the RTL freeze).
 
 .. list-table::
    :header-rows: 1
@@ -166,5 +168,7 @@ concrete failing case showed it. A second review of the plan added R5-1 and R5-2
        while its copy shows the core in reset. The register block's handshake flip-flops take no core reset, and a
        flip-flop captured with the request records whether the core is in reset, which alone decides the outcome
        (commit a2969bd).
-     - Bench runs of core resets around APB accesses (new runs in tb/run.sh)
-     - Present in the RTL of run R2. Fixed at commit a2969bd, where the bench's 12 existing runs pass on the RTL
+     - Bench runs ``reset_window`` (core resets ending near the start of an ``H3_COL`` or CTRL write, and 500 ns
+       resets from the start of an ``H3_COL`` write) and ``reset_pulses`` (pulses of 0.3 to 8.5 ns across two back
+       to back accesses, and releases near the start of an access)
+     - Present in the RTL of run R2. Both runs fail on that RTL and pass on the RTL of commit a2969bd

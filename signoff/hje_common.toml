@@ -74,3 +74,9 @@ reason = "the request is a level that two clk flops sample"
 scheme = "qualified"
 from = ["u_apb.apb_addr", "u_apb.apb_write", "u_apb.apb_wdata", "u_apb.apb_strb", "u_regs.regs_rdata", "u_regs.regs_error"]
 reason = "address, data and strobes are held while the request is up, and read data and error while the acknowledge is up"
+
+# Core reset races around APB accesses, beyond the twelve runs that design.json lists
+[[extra_bench]]
+top = "hje_tb"
+files = ["tb/hje_tb.sv"]
+plusargs = ["+test=reset_window", "+test=reset_pulses +seed=2"]

@@ -25,6 +25,8 @@ module hje_tb;
   localparam logic [11:0] PROBE_TUPLES = 12'h018;
   localparam logic [11:0] MATCHES = 12'h01C;
   localparam logic [11:0] H3_COL = 12'h100;
+  localparam logic [11:0] H3_COL4 = 12'h110;
+  localparam logic [11:0] H3_COL5 = 12'h114;
 
   // Phases
   localparam logic [31:0] INIT = 0;
@@ -34,6 +36,17 @@ module hje_tb;
   localparam logic [31:0] SCATTER = 4;
   localparam logic [31:0] PROBE = 6;
   localparam logic [31:0] END = 7;
+
+  // Core reset races
+  localparam logic [31:0] COLUMN4_FIRST = 32'h4C1D_07A3;
+  localparam logic [31:0] COLUMN4_SECOND = 32'hFE8B_BD21;
+  localparam logic [31:0] COLUMN5_VALUE = 32'h9E37_79B9;
+  localparam int COLUMN_WRITE = 0;
+  localparam int ENABLE_WRITE = 1;
+  localparam int COLUMN_READS = 2;
+  localparam int STATUS_READ = 3;
+  localparam int ENABLE_PAIR = 4;
+  localparam int SHOWN_VIOLATIONS = 3;
 
   // Partition flags
   localparam int PAUSE = 'h01;
@@ -205,6 +218,26 @@ module hje_tb;
   int apb_reset_edges;
   bit pready_previous;
   logic [31:0] columns_now [9];
+
+  // Core reset race state
+  bit race_test;
+  string sweep_name;
+  int sweep_accesses;
+  int sweep_okay;
+  int sweep_refused;
+  int sweep_violations;
+  int ready_cycles;
+  bit access_phase;
+  realtime access_seen;
+  realtime access_edge;
+  realtime reset_fall;
+  realtime reset_rise;
+  bit pair_write [2];
+  logic [11:0] pair_address [2];
+  logic [31:0] pair_data [2];
+  logic [31:0] pair_read [2];
+  bit pair_error [2];
+  realtime pair_end [2];
 
   // Report one failed check
   function automatic void fail(string message);
@@ -807,6 +840,21 @@ module hje_tb;
       end
     end
     pready_previous = pready && presetn;
+  end
+
+  // Count cycles with s_axis_tready high
+  always @(posedge clk) begin
+    if (s_axis_tready) begin
+      ready_cycles++;
+    end
+  end
+
+  // Note the edge at which the completer first samples an access phase
+  always @(posedge pclk) begin
+    if (psel && penable && !access_phase) begin
+      access_seen = $realtime;
+    end
+    access_phase = psel && penable;
   end
 
   function automatic string response_name(bit error);
@@ -1622,6 +1670,381 @@ module hje_tb;
     check_read("INT_STATUS", INT_STATUS, 32'h1, 0);
   endtask
 
+  // Give a time against E0, the edge at which the completer first samples the first access phase of a race
+  function automatic string edge_offset(realtime moment);
+    realtime offset;
+
+    offset = moment - access_edge;
+    if (offset < 0) begin
+      return $sformatf("E0-%0.2f", -offset);
+    end
+    return $sformatf("E0+%0.2f", offset);
+  endfunction
+
+  function automatic string reset_window();
+    return $sformatf("rst_n low %s to %s ns", edge_offset(reset_fall), edge_offset(reset_rise));
+  endfunction
+
+  function automatic string register_name(logic [11:0] address);
+    case (address)
+      CTRL: return "CTRL";
+      STATUS: return "STATUS";
+      H3_COL4: return "H3_COL4";
+      H3_COL5: return "H3_COL5";
+      default: return $sformatf("%h", address);
+    endcase
+  endfunction
+
+  function automatic string access_text(int index);
+    if (pair_write[index]) begin
+      return $sformatf("write %s <= %h %s", register_name(pair_address[index]), pair_data[index],
+                       response_name(pair_error[index]));
+    end
+    return $sformatf("read %s %h %s", register_name(pair_address[index]), pair_read[index],
+                     response_name(pair_error[index]));
+  endfunction
+
+  function automatic void sweep_begin(string name);
+    sweep_name = name;
+    sweep_accesses = 0;
+    sweep_okay = 0;
+    sweep_refused = 0;
+    sweep_violations = 0;
+    note({name, ": sweep starts"});
+  endfunction
+
+  function automatic void count_outcome(bit error);
+    sweep_accesses++;
+    if (error) begin
+      sweep_refused++;
+    end else begin
+      sweep_okay++;
+    end
+  endfunction
+
+  // Report a broken rule, the first few in full
+  function automatic void violation(string message);
+    sweep_violations++;
+    if (sweep_violations <= SHOWN_VIOLATIONS) begin
+      fail({sweep_name, ", ", reset_window(), ": ", message});
+    end
+  endfunction
+
+  function automatic void sweep_end();
+    note($sformatf("%s: %0d accesses, %0d OKAY, %0d PSLVERR, %0d violations", sweep_name, sweep_accesses,
+                   sweep_okay, sweep_refused, sweep_violations));
+    if (sweep_violations > SHOWN_VIOLATIONS) begin
+      fail($sformatf("%s: %0d violations, the first %0d listed", sweep_name, sweep_violations, SHOWN_VIOLATIONS));
+    end
+  endfunction
+
+  function automatic void plan_access(int index, bit write, logic [11:0] address, logic [31:0] data);
+    pair_write[index] = write;
+    pair_address[index] = address;
+    pair_data[index] = data;
+    pair_read[index] = '0;
+    pair_error[index] = 0;
+  endfunction
+
+  // Move a reset edge that lands on a clk edge by 20 ps, because the order of two events in one time step is the
+  // simulator's choice
+  function automatic realtime clear_of_clock(realtime moment);
+    real phase;
+
+    phase = moment / (clk_period / 2.0);
+    phase = phase - $floor(phase);
+    if (phase * clk_period / 2.0 < 0.01 || (1.0 - phase) * clk_period / 2.0 < 0.01) begin
+      return moment + 0.02;
+    end
+    return moment;
+  endfunction
+
+  // Run the planned accesses back to back with one core reset pulse, its edges given against E0
+  task automatic race_access(int count, realtime fall, realtime rise);
+    int lead;
+    int delay;
+    bit aborted;
+    realtime sampled;
+
+    // Start early enough to place the fall
+    lead = 0;
+    while (fall < -(1.5 + lead) * pclk_period) begin
+      lead++;
+    end
+    @(negedge pclk);
+    access_edge = $realtime + (1.5 + lead) * pclk_period;
+    reset_fall = clear_of_clock(access_edge + fall);
+    reset_rise = clear_of_clock(access_edge + rise);
+
+    fork
+      begin
+        repeat (lead) @(negedge pclk);
+        for (int index = 0; index < count; index++) begin
+          apb_access(pair_write[index], pair_address[index], pair_data[index], 4'hF, 1, pair_read[index],
+                     pair_error[index], aborted);
+          pair_end[index] = $realtime;
+          if (index == 0 && (access_seen < access_edge - 0.01 || access_seen > access_edge + 0.01)) begin
+            fail($sformatf("first access phase sampled at %0.3f ns, E0 planned at %0.3f ns", access_seen,
+                           access_edge));
+          end
+
+          // Check when pready rose, three pclk cycles after the access phase is sampled or four back to back
+          sampled = index == 0 ? access_edge : pair_end[0] + 1.5 * pclk_period;
+          delay = int'((pair_end[index] - sampled) / pclk_period - 1.5);
+          if (!aborted && delay > 3 + index) begin
+            violation($sformatf("%s: pready rose %0d pclk cycles after its access phase", access_text(index), delay));
+          end
+        end
+      end
+      begin
+        #(reset_fall - $realtime);
+        rst_n = 0;
+        #(reset_rise - reset_fall);
+        rst_n = 1;
+      end
+    join
+  endtask
+
+  // Wait for IDLE after the core reset
+  task automatic settle_idle();
+    logic [31:0] value;
+    bit error;
+
+    for (int attempt = 0; attempt < 100; attempt++) begin
+      read_register(STATUS, value, error);
+      if (!error && value == IDLE) begin
+        return;
+      end
+    end
+    fail("engine never reached IDLE after the core reset");
+  endtask
+
+  task automatic read_back(logic [11:0] address, output logic [31:0] value);
+    bit error;
+
+    read_register(address, value, error);
+    if (error) begin
+      fail($sformatf("read of %s in IDLE ended with PSLVERR", register_name(address)));
+    end
+  endtask
+
+  // Run one race, check each outcome and restore CTRL
+  task automatic race(int kind, bit pair, realtime fall, realtime rise);
+    logic [31:0] other;
+    logic [31:0] column;
+    logic [31:0] expected;
+    logic [31:0] value;
+    logic [31:0] discard;
+    bit known;
+    bit error;
+    bit aborted;
+    int ready_before;
+    int count;
+    string report;
+
+    // Plan the accesses
+    other = columns_now[4] == COLUMN4_SECOND ? COLUMN4_FIRST : COLUMN4_SECOND;
+    case (kind)
+      COLUMN_WRITE: begin
+        plan_access(0, 1, H3_COL4, other);
+        plan_access(1, 0, H3_COL4, 0);
+      end
+      ENABLE_WRITE: begin
+        plan_access(0, 1, CTRL, 32'h1);
+        plan_access(1, 0, H3_COL5, 0);
+      end
+      COLUMN_READS: begin
+        plan_access(0, 0, H3_COL4, 0);
+        plan_access(1, 0, H3_COL5, 0);
+      end
+      STATUS_READ: begin
+        plan_access(0, 0, STATUS, 0);
+        plan_access(1, 1, H3_COL4, other);
+      end
+      default: begin
+        plan_access(0, 1, CTRL, 32'h1);
+        plan_access(1, 1, CTRL, 32'h0);
+      end
+    endcase
+    count = pair ? 2 : 1;
+
+    // Race the accesses and wait for IDLE
+    ready_before = ready_cycles;
+    race_access(count, fall, rise);
+    settle_idle();
+    report = access_text(0);
+    if (pair) begin
+      report = {report, ", then ", access_text(1)};
+    end
+
+    // Check reads, following H3_COL4 through the writes
+    column = columns_now[4];
+    for (int index = 0; index < count; index++) begin
+      count_outcome(pair_error[index]);
+      if (pair_write[index]) begin
+        if (pair_address[index] == H3_COL4 && !pair_error[index]) begin
+          column = pair_data[index];
+        end
+        continue;
+      end
+      if (pair_error[index]) begin
+        if (pair_read[index] != 0) begin
+          violation($sformatf("%s: a read with PSLVERR must return 0", report));
+        end
+        continue;
+      end
+      known = 1;
+      case (pair_address[index])
+        H3_COL4: expected = column;
+        H3_COL5: expected = COLUMN5_VALUE;
+        default: known = 0;
+      endcase
+      if (known && pair_read[index] != expected) begin
+        violation($sformatf("%s: read %0d returned %h with OKAY, expected %h", report, index + 1, pair_read[index],
+                            expected));
+      end else if (!known && pair_read[index] != INIT && pair_read[index] != IDLE) begin
+        violation($sformatf("%s: STATUS %h with OKAY, expected INIT or IDLE", report, pair_read[index]));
+      end
+    end
+
+    // Check H3_COL4 after its write
+    if (kind == COLUMN_WRITE || (kind == STATUS_READ && pair)) begin
+      read_back(H3_COL4, value);
+      report = $sformatf("%s, H3_COL4 reads %h", report, value);
+      if (value != column && column == columns_now[4]) begin
+        violation($sformatf("%s, expected %h unchanged", report, column));
+      end else if (value != column) begin
+        violation($sformatf("%s, expected the new value %h", report, column));
+      end
+      columns_now[4] = value;
+    end
+
+    // Check CTRL after its write. With an OKAY write and a reset that fell before E0 the write came after the
+    // reset, so ENABLE is 1. With a reset that fell after the write ended, ENABLE is 0 again, and a 1 shows the
+    // write performed a second time.
+    if (kind == ENABLE_WRITE || kind == ENABLE_PAIR) begin
+      read_back(CTRL, value);
+      report = $sformatf("%s, CTRL reads %h", report, value);
+      known = 1;
+      if (kind == ENABLE_PAIR && pair && !pair_error[1]) begin
+        expected = 0;
+      end else if (pair_error[0]) begin
+        expected = 0;
+      end else if (reset_fall < access_edge) begin
+        expected = 1;
+      end else if (reset_fall >= pair_end[0]) begin
+        expected = 0;
+      end else begin
+        known = 0;
+      end
+      if (known && value != expected) begin
+        violation($sformatf("%s, expected %h", report, expected));
+      end
+      if (pair_error[0] && ready_cycles != ready_before) begin
+        violation($sformatf("%s: s_axis_tready rose %0d cycles although the enable ended with PSLVERR", report,
+                            ready_cycles - ready_before));
+      end
+      if (value[0] && ready_cycles == ready_before) begin
+        violation($sformatf("%s: s_axis_tready stayed low in IDLE", report));
+      end
+
+      // Clear ENABLE for the next race
+      if (value != 0) begin
+        apb_access(1, CTRL, 32'h0, 4'hF, 0, discard, error, aborted);
+        if (error) begin
+          fail("CTRL write of 0 in IDLE ended with PSLVERR");
+        end
+      end
+    end
+    note({sweep_name, ", ", reset_window(), ": ", report});
+  endtask
+
+  // Bring the engine to IDLE with the columns under test loaded
+  task automatic race_start();
+    power_up();
+    wait_idle();
+    check_write("H3_COL4", H3_COL4, COLUMN4_FIRST, 4'hF, 0);
+    check_write("H3_COL5", H3_COL5, COLUMN5_VALUE, 4'hF, 0);
+    columns_now[4] = COLUMN4_FIRST;
+    columns_now[5] = COLUMN5_VALUE;
+    check_read("CTRL", CTRL, 0, 0);
+  endtask
+
+  // Reset the core around the start of single accesses
+  task automatic run_reset_window();
+    realtime fall;
+
+    race_start();
+
+    // Reset ending near E0
+    sweep_begin("reset ending near E0, H3_COL4 writes");
+    for (int fall_step = 0; fall_step < 12; fall_step++) begin
+      for (int rise_step = 0; rise_step < 7; rise_step++) begin
+        race(COLUMN_WRITE, 0, -8.5 - 0.5 * fall_step, -1.0 + 0.5 * rise_step);
+      end
+    end
+    sweep_end();
+    sweep_begin("reset ending near E0, CTRL writes");
+    for (int fall_step = 0; fall_step < 12; fall_step++) begin
+      for (int rise_step = 0; rise_step < 7; rise_step++) begin
+        race(ENABLE_WRITE, 0, -8.5 - 0.5 * fall_step, -1.0 + 0.5 * rise_step);
+      end
+    end
+    sweep_end();
+
+    // Long reset as the core acts and just after
+    sweep_begin("reset of 500 ns from E0 to E0+10, H3_COL4 writes");
+    for (int fall_step = 0; fall_step <= 40; fall_step++) begin
+      fall = 0.25 * fall_step;
+      race(COLUMN_WRITE, 0, fall, fall + 500.0);
+    end
+    sweep_end();
+  endtask
+
+  // Reset the core with short pulses across two accesses and release it just before an access
+  task automatic run_reset_pulses();
+    realtime short_widths [3] = '{0.3, 0.6, 0.9};
+    realtime medium_widths [3] = '{2.5, 5.5, 8.5};
+    realtime fall;
+    realtime rise;
+    int kind;
+
+    race_start();
+
+    // Pulses shorter than a clk cycle
+    sweep_begin("pulses of 0.3 to 0.9 ns from E0-16 to E0+49");
+    for (int width = 0; width < 3; width++) begin
+      for (int step = 0; step <= 50; step++) begin
+        fall = -16.0 + 1.3 * step;
+        race((step + 2 * width) % 5, 1, fall, fall + short_widths[width]);
+      end
+    end
+    sweep_end();
+
+    // Pulses shorter than a pclk cycle
+    sweep_begin("pulses of 2.5 to 8.5 ns from E0-16 to E0+48");
+    for (int width = 0; width < 3; width++) begin
+      for (int step = 0; step <= 38; step++) begin
+        fall = -16.0 + 1.7 * step;
+        race((step + 2 * width) % 5, 1, fall, fall + medium_widths[width]);
+      end
+    end
+    sweep_end();
+
+    // Release from E0-40 to E0+1, so that some accesses start in the first cycle after the reset. An access taken at
+    // the fourth pclk edge after the release or later must end OKAY.
+    sweep_begin("release of a 100 ns reset from E0-40 to E0+1");
+    for (int step = 0; step <= 82; step++) begin
+      rise = -40.0 + 0.5 * step;
+      kind = step % 3;
+      race(kind, 0, rise - 100.0, rise);
+      if (reset_rise < access_edge - 3.0 * pclk_period && pair_error[0]) begin
+        violation($sformatf("%s, taken at the fourth pclk edge after the release or later", access_text(0)));
+      end
+    end
+    sweep_end();
+  endtask
+
   // Start and finish the run
   initial begin
     cycle = 0;
@@ -1696,8 +2119,9 @@ module hje_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    race_test = test_name == "reset_window" || test_name == "reset_pulses";
     if (!$value$plusargs("case=%s", case_name)) begin
-      case_name = test_name;
+      case_name = race_test ? "none" : test_name;
     end
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
@@ -1710,14 +2134,19 @@ module hje_tb;
     sink_random = 32'h8765_4321 ^ 32'(seed * 7919);
     $display("test %s, case %s, seed %0d", test_name, case_name, seed);
 
-    load_case();
-    sink_next = expected_first[0];
+    // Run the core reset races without a case
+    if (!race_test) begin
+      load_case();
+      sink_next = expected_first[0];
+    end
     if (error_count == 0) begin
       case (test_name)
         "workload", "drops", "gaps", "latency", "banks", "errors", "random": run_standard();
         "registers": run_registers();
         "core_reset": run_core_reset();
         "apb_reset": run_apb_reset();
+        "reset_window": run_reset_window();
+        "reset_pulses": run_reset_pulses();
         default: fail({"unknown test ", test_name});
       endcase
     end

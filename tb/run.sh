@@ -49,6 +49,8 @@ test=errors
 test=registers
 test=core_reset
 test=apb_reset
+test=reset_window
+test=reset_pulses seed=2
 test=random case=random1 seed=1
 test=random case=random2 seed=2
 test=errors case=faults seed=3"
