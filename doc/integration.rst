@@ -94,7 +94,7 @@ Drive ``clk`` at 1.0 GHz and ``pclk`` at 100 MHz from unrelated sources. In func
 four times as fast as ``pclk``, because after an APB reset the completer relies on the acknowledge of a dropped request
 falling before it takes the next access. The block times ``clk`` from its own pin, so the chip's clock tree must bring
 ``clk`` to that pin with the latency you plan for the neighbouring blocks. Both revisions have their own tree, so their
-insertion delays differ a little (see "Measured in run R2"). The views' constraints of each revision give its measured
+insertion delays differ a little (see "Measured in run R5"). The views' constraints of each revision give its measured
 reference registers. The port budgets count from the mean clock arrival at the block's registers, not from the pin.
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Either may be asserted and released at any time
@@ -167,12 +167,12 @@ the memories, and every figure that includes it, is therefore an estimate. The r
 ports than its LEF, so the project writes its own (``rtl/models/fakeregfile_128x64.sv``). Their layouts are abstracts,
 so the GDS holds no memory contents.
 
-Measured in run R2
+Measured in run R5
 ------------------
 
-Figures of run R2 (commit 77fa321, release 1.1, repeated by its release run R3) on the final databases. Insertion is the clock arrival at the
-registers' clock pins from the ``clk`` pin, from ``scripts/report_tree.tcl`` with the flow's extraction, one corner a
-session; the port-register spread and the ``pclk`` means are sign-off's, over every register on a port path.
+Figures of run R5 (RTL of commit a2969bd, sign-off at a6a8724) on the final databases. Insertion is the clock arrival
+at the registers' clock pins from the ``clk`` pin, from ``scripts/report_tree.tcl`` with the flow's extraction, one
+corner a session. The port-register spread and the ``pclk`` means are sign-off's, over every register on a port path.
 
 .. list-table::
    :header-rows: 1
@@ -182,51 +182,53 @@ session; the port-register spread and the ``pclk`` means are sign-off's, over ev
      - Revision A
      - Revision B
    * - ``clk`` insertion at SS: range, mean
-     - 315.5 to 389.4 ps, 357.4 ps
-     - 311.0 to 419.8 ps, 366.0 ps
+     - 354.6 to 400.4 ps, 375.1 ps
+     - 347.5 to 420.8 ps, 384.3 ps
    * - ``clk`` insertion at TT: range, mean
-     - 228.5 to 288.9 ps, 259.7 ps
-     - 223.9 to 306.0 ps, 265.2 ps
+     - 256.0 to 291.5 ps, 271.7 ps
+     - 249.3 to 313.2 ps, 277.7 ps
    * - ``clk`` insertion at FF: range, mean
-     - 182.5 to 234.7 ps, 207.3 ps
-     - 178.3 to 244.3 ps, 211.1 ps
+     - 199.9 to 231.7 ps, 214.8 ps
+     - 196.4 to 254.0 ps, 218.9 ps
    * - ``clk`` port registers about the mean, SS / TT / FF
-     - 36.6 / 29.1 / 27.3 ps (521 registers)
-     - 26.1 / 19.5 / 18.9 ps (522 registers)
+     - 22.4 / 16.7 / 13.7 ps (520 registers)
+     - 27.6 / 21.0 / 16.4 ps (522 registers)
    * - ``pclk`` insertion, mean of the port registers at SS / TT / FF
-     - 148.8 / 107.0 / 86.0 ps
-     - 148.2 / 105.1 / 83.3 ps
+     - 147.0 / 104.4 / 81.7 ps
+     - 150.6 / 106.4 / 83.3 ps
    * - Reference registers (``-reference_pin`` of the views' constraints)
-     - ``clk``: ``u_egress.queue_q[1019]`` (func, SS), ``u_prefix.dir_wdata[39]`` (func, FF),
-       ``u_bank_tile5.queue_count_q[1]`` (shift, SS), ``u_regs.access_wdata[4]`` (shift, FF); ``pclk``:
-       ``u_apb.apb_wdata[12]`` in all four
-     - ``clk``: ``u_probe.launch_payload_q[26]`` (func, SS), ``u_probe.compare_key_q[25]`` (func, FF),
-       ``u_egress.queue_q[1369]`` (shift, SS), ``u_seq.match_ones_q[2]`` (shift, FF); ``pclk``: ``u_apb.apb_req``
-       at SS, ``u_apb.apb_wdata[5]`` at FF
+     - ``clk``: ``u_scatter.g_stage[6].tuple_q[59]`` (func, SS), ``u_bank_tile5.g_lane[1].g_entry[0].entry_tuple_q[1]``
+       (func, FF), ``u_bank_tile5.queue_write_q[1]`` (shift, SS), ``u_ingress.build_tuple[130]`` (shift, FF);
+       ``pclk``: ``u_apb.prdata[24]`` at SS, ``u_apb_reset_sync.sync_rst_n`` at FF
+     - ``clk``: ``u_scatter.g_stage[7].tuple_q[13]`` (func, SS), ``u_egress.queue_q[363]`` (func, FF),
+       ``u_ingress.second_crc_q[61]`` (shift, SS), ``u_regs.h3_col[219]`` (shift, FF); ``pclk``:
+       ``u_apb.u_irq_sync.sync_out`` at SS, ``u_apb.apb_wdata[24]`` at FF
    * - Worst register clock-pin slew at TT (limit 60 ps)
-     - 54.7 ps
-     - 47.2 ps
+     - 40.5 ps
+     - 53.6 ps
    * - Power at the workload, TT (memories at their Liberty power plus the limits' 3.0 and 2.0 mW); the IR drop
        below was analysed at this figure
-     - 100.4 mW
-     - 100.4 mW
+     - 99.67 mW
+     - 99.64 mW
    * - Of that, the memories: Liberty power, and the limits' 3.0 mW for each ``fakeram_256x64`` and 2.0 mW for each
        ``fakeregfile_128x64``
-     - 82.5 mW: 47.5 and 35.0 mW
-     - within 0.1 mW of A
+     - 82.49 mW: 47.49 and 35.0 mW
+     - 82.49 mW: 47.49 and 35.0 mW
    * - Of that, the logic: clock, sequential, combinational (leakage included)
-     - 17.9 mW: 6.05, 8.55 and 3.33 mW
-     - within 0.1 mW of A
+     - 17.19 mW: 5.65, 8.30 and 3.25 mW
+     - 17.16 mW: 5.64, 8.27 and 3.25 mW
    * - Static IR drop of the block's own grid, VDD / VSS
-     - 1.88% (13.2 mV) / 2.70% (18.9 mV)
-     - 1.61% (11.3 mV) / 2.87% (20.1 mV)
+     - 1.74% (12.1 mV) / 2.68% (18.8 mV)
+     - 1.79% (12.5 mV) / 2.84% (19.9 mV)
 
 Known limits
 ------------
 
 - Figures through the memories rest on their typical-only Liberty, derated by 10%, and are estimates.
-- Both revisions end SIGNOFF PASS in release 1.1 (commit 77fa321), where release 1.0 had 8 (A) and 9 (B) clock pins over the 60 ps
-  clock-pin slew limit at TT.
-- In run R2, hold at FF is met by 1.9 ps (A) and 0.6 ps (B), and B's worst hold path starts at the input port
-  ``s_axis_tdata[243]``. Inside a chip the block's hold can read a few ps worse than alone (see Port budgets).
+- Both revisions end SIGNOFF PASS in run R5, a record run of the RTL of commit a2969bd. Release 1.1 (commit 77fa321)
+  also ends SIGNOFF PASS but has the APB fault that a2969bd repairs (a write next to a short core reset can end with
+  ``PSLVERR`` and still take effect).
+- In run R5, hold at FF is met by 6.0 ps in both revisions over every path, the input ports included. Inside a chip
+  the block's hold can read a few ps worse than alone (see Port budgets).
+- In run R5, setup at SS is met by 2.7 ps in revision A, on a path into a bank memory whose timing is an estimate.
 - The IR-drop analysis assumes the bump grid above. A different bump grid needs a new analysis.

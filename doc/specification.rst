@@ -754,11 +754,11 @@ The floorplan scripts find all objects by query and take the outline as a parame
 same scripts. A project script compares the pins of the two databases, and the bench measures the probe latency on both
 final netlists.
 
-As built in run R2 (commit 77fa321), revision B's die is 248.400 x 139.590 um (34,674 um2) with a core of 244.080 x
-135.270 um, at 50.2% synthesized, 54.9% placed and 58.7% routed. Its tree is built by the same scripts as revision
-A's: insertion at SS 311.0 to 419.8 ps (mean 366.0 ps) against revision A's 315.5 to 389.4 ps (mean 357.4 ps), with
-the port registers within 26.1 ps (B) and 36.6 ps (A) of the mean at SS in sign-off. The trunk rule covered 504
-clock nets in B and 448 in A.
+As built in run R5 (RTL of commit a2969bd), revision B's die is 248.400 x 139.590 um (34,674 um2) with a core of
+244.080 x 135.270 um, at 50.1% synthesized and 57.7% routed. Its tree is built by the same scripts as revision A's:
+insertion at SS 347.5 to 420.8 ps (mean 384.3 ps) against revision A's 354.6 to 400.4 ps (mean 375.1 ps), with the
+port registers within 27.6 ps (B) and 22.4 ps (A) of the mean at SS in sign-off. The trunk rule covered 529 clock
+nets in B and 517 in A.
 All 629 pins of the two final databases compare as required.
 
 Power

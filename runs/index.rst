@@ -43,7 +43,7 @@ extraction, and DRC is the router's count after its last iteration. For A3 and A
 route, they are the repair's own figures with global-route parasitics, and DRC is the router's marker count. For A4, A5
 and from R1 on they come from ``scripts/report_timing.tcl`` with the flow's extraction read at each corner, after the
 repair on the routed database, and from R4 on one corner a session. From R1 on the last column counts the hold
-buffers of the repair at global route; the routed repair added none up to R4, and one delay cell in R4's B. Sign-off's figures for R1 and R2 are in their records. Overflow is that of global route. The
+buffers of the repair at global route; the routed repair added none up to R5 but one delay cell in R4's B. Sign-off's figures for R1 and R2 are in their records. Overflow is that of global route. The
 last column counts hold buffers. Sign-off's figures for A4 and A5 are in their records.
 
 .. list-table::
@@ -131,6 +131,15 @@ last column counts hold buffers. Sign-off's figures for A4 and A5 are in their r
      - 0
      - 0
      - 283
+   * - R5 A
+     - RTL a2969bd, sign-off a6a8724
+     - GDS, sign-off (SIGNOFF PASS)
+     - +2.7
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 985
 
 Revision B. For B6, overflow is that of global route, setup and hold are the repair's own figures at global route,
 DRC is the router's marker count, and the last column counts hold buffers. R1 is reported as in revision A's table:
@@ -211,6 +220,15 @@ DRC is the router's marker count, and the last column counts hold buffers. R1 is
      - 0
      - 0
      - 912 hold buffers
+   * - R5 B
+     - RTL a2969bd, sign-off a6a8724
+     - GDS, sign-off (SIGNOFF PASS)
+     - +22.3
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 779 hold buffers
 
 The layout pictures are written by ``scripts/layout_picture.tcl`` and reduced to 60% and 64 colours with
 ImageMagick's ``convert``. The script opens the viewer itself, so it is run as ``xvfb-run -a openroad -no_init
@@ -234,3 +252,4 @@ Records:
    r2-leaf-buffers
    release-1.1
    r4-tree-power
+   r5-apb-handshake
