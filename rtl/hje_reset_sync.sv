@@ -8,7 +8,7 @@ module hje_reset_sync (
 
   logic meta_q;
 
-  // The output clears the port handshake flops asynchronously and all other control state synchronously
+  // The output clears the port handshake flops asynchronously and the control state that takes a reset synchronously
   /* verilator lint_off SYNCASYNCNET */
   logic sync_q;
   /* verilator lint_on SYNCASYNCNET */
