@@ -269,5 +269,8 @@ Open and unchecked
   compare the locked limits. A release needs ``make signoff SIGNOFF_ARGS=--release`` from a clean checkout of the
   landed commit with ``build/`` empty, inside the project's usual folder so that the lock check runs.
 - A's setup margin at SS is +2.7 ps, on a path into a memory whose timing is an estimate.
-- The bench runs of the repair run on the RTL only. Sign-off's gate-level simulation runs the twelve runs of
-  ``design.json``, so the two new runs were not simulated on the netlists.
+- Sign-off's gate-level simulation runs the twelve runs of ``design.json``, so it does not run the two new runs.
+  They were run by hand on the gate-level bench that sign-off S5 built for each final netlist (its ``bench`` binary
+  with the runs' arguments and the seed of its first run), and both pass on both revisions with the RTL's counts,
+  for example ``reset ending near E0, H3_COL4 writes: 84 accesses, 36 OKAY, 48 PSLVERR, 0 violations``. This is not
+  part of ``make signoff``.

@@ -92,8 +92,9 @@ Open:
   did not compare the locked limits, because its clone lay outside the project's folder.
 - Revision A's setup margin at SS is +2.7 ps, on a path into a bank memory whose timing is an estimate. The routed
   repair works to a 2 ps margin before it moves cells with 50 ps of slack or more to RVT.
-- The two new bench runs are not simulated on the netlists, because sign-off's gate-level simulation takes the
-  twelve runs of `design.json`.
+- Sign-off's gate-level simulation takes the twelve runs of `design.json`, so `make signoff` does not run the two
+  new bench runs on the netlists. Started by hand on sign-off S5's gate-level benches, they pass on both final
+  netlists (`runs/r5-apb-handshake.rst`).
 - In functional mode `clk` must run at least four times as fast as `pclk` and keep running while `presetn` is
   asserted (integration notes, Clocks and resets).
 - Sign-off counts each memory's Liberty power and adds the 3.0 and 2.0 mW of the limits on top, so the workload
