@@ -905,4 +905,5 @@ APB handshake (commit a2969bd)
    effect, and a request still raised at the release could be performed twice. The completer now ends a forwarded
    access only on the acknowledge, the register block's handshake flip-flops take no core reset, and the core records
    with each request whether it is in reset. The core alone decides the outcome, and the completer still refuses an
-   access at once while its copy shows the core in reset.
+   access at once while its copy shows the core in reset. Commit 2b2f3df then corrected a comment of the reset
+   synchronizer to match, which leaves the synthesized netlist unchanged.
