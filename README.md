@@ -20,7 +20,7 @@ on their typical-only Liberty, derated by 10%, so they are estimates.
 
 Release 1.2, which was to take back power and area and balance the clock tree, is deferred. Its first run R4
 (`runs/r4-tree-power.rst`) changed the tree and the routed repair, and R5 uses those changes as they stand. Its
-targets are not pursued further.
+targets are not pursued while it is deferred.
 
 ## Targets and results
 
