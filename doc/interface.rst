@@ -405,11 +405,16 @@ APB timing
 ~~~~~~~~~~
 
 The completer starts a transfer when it sees ``psel`` and ``penable`` high, so a transfer whose setup phase fell in the
-completer's last reset cycle still completes. Each access crosses to the core clock and back. At the rated clocks
-``pready`` rises three ``pclk`` cycles after the edge at which the completer first samples ``psel`` and ``penable``
-high, or four when the setup phase falls in the cycle right after the previous transfer. While the completer sees the
-core in reset it refuses an access without crossing, and ``pready`` rises at that first edge. ``pready`` is high for
-one cycle with ``pslverr`` and ``prdata``.
+completer's last reset cycle still completes. It takes an access at the first ``pclk`` edge at which it samples
+``psel`` and ``penable`` high and is idle. The access then crosses to the core clock and back, and at the rated clocks
+``pready`` rises three ``pclk`` cycles after the edge at which it was taken. While the completer sees the core in reset
+it refuses the access without crossing, and ``pready`` rises at the edge at which it takes the access. ``pready`` is
+high for one cycle with ``pslverr`` and ``prdata``.
+
+After an access that crossed to the core, the completer is idle again from the fourth ``pclk`` edge after that access's
+``pready`` rose, so an access whose setup phase follows at once is taken one cycle after it is first sampled. A
+refused access leaves the completer idle. After ``presetn`` rises the completer is idle from the fourth ``pclk`` edge,
+or as late as the fifth when the reset dropped a request.
 
 Resets
 ------
