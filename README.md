@@ -79,8 +79,8 @@ Closed:
   figures of the RTL against both final netlists (same rates, probe latency 10). Each is seen to fail on a bad input
   in `tests/checks/` (`make check-bad-inputs`, `make scan-sim-bad-input`, `make compare-pins-bad-input`,
   `make views-bad-input`, `make bench-figures-bad-input`).
-- CI (`.ci/run`, which calls `make ci`) passed all six steps on a clean clone of commit 1e6f9a3 with an empty HOME in
-  619 s, alone on this machine.
+- CI (`.ci/run`, which calls `make ci`) passed all six steps on a clean clone of commit 1d1632d with an empty HOME in
+  576 s, alone on this machine.
 - The byte differences between the global-route databases of runs R2 and R3 are cosmetic: the stage, run twice from
   one tree database, differs only in the order and numbering of the pin-access data that it stores for the cells
   (`runs/r4-tree-power.rst`).
